@@ -75,7 +75,7 @@ comes straight from a register.
      - in
      - 4
      - ``clk``
-     - one bit a lane: permission for a transfer two edges later
+     - one bit a lane: permits a transfer in the cycle after the next edge
    * - ``te_last``
      - out
      - 4
@@ -250,7 +250,7 @@ Contexts
 --------
 
 The unit has two tile contexts. A context holds the B fiber of one tile in its half of every
-lane's B store and the tile's dense rows in its ping-pong buffer in every masked lane. The unit
+masked lane's B store and the tile's dense rows in its ping-pong buffer in every masked lane. The unit
 keeps up to three tile descriptors: the tile still being drained, the active tile and the next
 tile.
 

@@ -1,0 +1,140 @@
+Owerri-SSU integration notes
+============================
+
+The chip sees the sparse-dense stream unit as one hard block, ``ssu_top``, placed once in each of
+the 16 compute tiles. Inside it are four copies of the hardened partition ``ssu_lane``
+(``u_lane0`` to ``u_lane3``), which is built once and placed four times, and the top's logic
+and SRAMs. The ports and their behaviour are defined in the Owerri-SSU interface specification,
+and the floorplan and clocking in the Owerri-SSU design plan. These notes collect what the chip
+team must provide or respect.
+
+Views
+-----
+
+Both levels are built from the same checkout on the release kit, in which the withdrawn
+``fakeram_256x128`` has no views. The chip must use the same kit.
+
+=================  ==========================================  ==================================
+view               content                                     used for
+=================  ==========================================  ==================================
+LEF                abstract with pins and obstructions         chip floorplan and routing
+Liberty            timing model, one file per corner           chip timing
+netlist            Verilog of the final layout                 gate simulation, equivalence
+GDS                layout                                      chip assembly, DRC and LVS
+SPEF               parasitics, one file per corner             flat timing
+SDC                constraints, one file per mode              chip timing budgets
+=================  ==========================================  ==================================
+
+The Makefile builds these views for both levels from the routed databases. None of them has been
+built yet, and the block is not signed off. The lane's views are used inside the top's build, and
+the chip needs only the top's.
+
+Each Liberty model is written in a session with only its own corner loaded, because with several
+corners loaded every model would get the slow corner's clock-to-output times. The SDC for that
+step has no driving cell on the clock port, which would otherwise be counted into every arc
+(about 25 ps on ASAP7). The kit's SRAM Liberty files are typical only, and timing on macro paths
+at the slow corner is an estimate.
+
+Clocks
+------
+
+=============  ===========  ===========  ===================  ======================================
+clock          functional   scan shift   uncertainty (s / h)  reaches
+=============  ===========  ===========  ===================  ======================================
+``clk``        1.0 GHz      100 MHz      30 / 8 ps            all lanes and the top's core logic
+``noc_clk``    800 MHz      100 MHz      35 / 8 ps            the AXI4 manager and its FIFO end
+=============  ===========  ===========  ===================  ======================================
+
+The two clocks are asynchronous to each other, and the block crosses between them internally.
+Both pins are on the west edge. The top's clock tree is balanced against the lanes' insertion
+delay, and the block's clock latency is in its Liberty model. In scan shift ``scan_en`` is high.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``noc_rst_n`` the NoC domain. Both are synchronous and active
+low, and each must be driven from its clock with an input delay of at most 500 ps. Each must
+be held low for at least 16 cycles of its clock. The Owerri-SSU interface specification
+(Resets) gives the cycle-exact behaviour, and the points below are those that the chip must
+arrange.
+
+* During a core reset ``fib_ready`` and ``te_valid`` are low. After it, the sender must start
+  again with a configuration packet.
+* A core reset alone stops new bursts, but the manager still takes the data of each burst
+  already issued, with ``rready`` high, and drops it. The interconnect must therefore complete
+  those bursts normally.
+* The interconnect port that the manager is attached to must be reset together with
+  ``noc_rst_n``, and must return no data for a burst issued before that reset. The manager uses one
+  ID and reissues each unfinished fill from its first row, so it cannot tell data of an earlier
+  burst from data of the reissued one, and would write it as dense rows with OKAY responses. A
+  data beat that arrives with no burst outstanding is dropped.
+* The fiber port and the tensor-engine port keep working during a NoC reset alone, and rows wait
+  for their fills.
+
+The tensor-engine port
+----------------------
+
+``te_ready[l]`` is a permission two edges ahead, not a same-cycle ready. A high sample at edge T
+permits one transfer on lane ``l`` in the cycle from edge T+1 to T+2, and the tensor engine takes
+that transfer at edge T+2. The unit raises ``te_valid[l]`` only with a permission, and the engine
+must take every transfer on which ``te_valid[l]`` is high.
+
+For example, an engine with room for one more row drives ``te_ready`` high for one cycle and low
+after it. A row sent on that permission is taken two edges after the high sample, so the room
+must be kept until then. Holding ``te_ready`` high gives one transfer a cycle, and holding it low
+for any time loses nothing.
+
+We chose this form because neither ordinary form works at 1 GHz. A registered ``te_ready`` in a
+valid/ready port reaches the output registers a cycle late, so a lane sending one row a cycle
+either repeats or loses a row when the engine stalls. An unregistered ``te_ready`` arrives 450 ps
+into the cycle and cannot reach the 160 output registers of a lane, which are spread along the
+whole south edge, in the rest of it.
+
+Pins
+----
+
+The south edge faces the tensor engine and the tile router and holds all three wide interfaces,
+from west to east: tensor-engine element groups 0 to 4, the fiber port, the AXI4 port, and
+element groups 5 to 9. An element group is one 16-bit element of all four lanes, in lane order.
+Groups 0 to 7 are the dense elements, group 8 the A values and group 9 the B scales. Each lane's
+``te_valid``, ``te_ready``, ``te_last`` and ``te_err`` stand just before that lane's element in
+group 0. The Owerri-SSU design plan (Pins) gives the pin counts. The 1,233 south-edge pins are
+spread over about 490 um.
+
+The west edge holds ``clk``, ``rst_n``, ``noc_clk``, ``noc_rst_n``, ``scan_en``, ``scan_in[19:0]``
+and ``scan_out[19:0]``.
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power. Chip signals must not be
+routed over it.
+
+Power and IR drop
+-----------------
+
+The static drop is limited to 2% of the supply per rail for the block as a whole. The drops of
+the two levels add, and the budget is split between them.
+
+==========  ==========  =============================================================
+level       IR budget   grid
+==========  ==========  =============================================================
+ssu_lane    0.6%        M1 and M2 rails, M5 and M6 straps, supply pins on M6
+ssu_top     1.4%        adds M8 and M9 straps over the die, joins the lanes through M7
+==========  ==========  =============================================================
+
+The top's supply pins are its M9 straps, and the budget assumes that the chip's grid feeds all
+of them. The drop in the chip's grid above M9 is outside the 2%. For IR analysis each macro
+is taken as accessed in each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and
+4 mW per ``fakeram7_64x256``, which is 76 mW of macro power for the block.
+
+Scan
+----
+
+The block is full scan, with 20 chains whose pins are on the west edge. Clock gates are held open
+by ``scan_en`` during shift. Chain lengths are set at scan insertion.
+
+========  ===========  ============================================================
+chains    clock        through
+========  ===========  ============================================================
+0 to 15   ``clk``      the lanes, four each (lane ``l`` has chains ``4l`` to ``4l+3``)
+16 to 18  ``clk``      the top's core logic
+19        ``noc_clk``  the top's NoC logic
+========  ===========  ============================================================
