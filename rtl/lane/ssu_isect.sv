@@ -1,0 +1,783 @@
+// Intersector of one lane. It holds a window of WINDOW entries of the current A row and of its B
+// fiber, compares every A coordinate with every B coordinate in one cycle, and drops from both
+// windows every entry that is not above the smaller of the two window maxima. The windows refill
+// from look-ahead views, the A view from the beat FIFO and the B view from a held B word and the
+// word that the B store returned in this cycle. The matches of each compare go to the
+// match-vector register together with their rank among the compare's matches.
+module ssu_isect #(
+  parameter int WINDOW = 8
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // beat FIFO, entries 0 to 2 and the beat in the input register
+  input  logic [2:0]               a_count,
+  input  logic [7:0][15:0]         a_head_coord,
+  input  logic [7:0][15:0]         a_head_value,
+  input  logic [7:0]               a_head_real,
+  input  logic [3:0]               a_head_count,
+  input  logic [15:0]              a_head_max,
+  input  logic                     a_head_first,
+  input  logic                     a_head_last,
+  input  logic                     a_head_context,
+  input  logic [4:0]               a_head_word,
+  input  logic [7:0][15:0]         a_next_coord,
+  input  logic [7:0][15:0]         a_next_value,
+  input  logic [7:0]               a_next_real,
+  input  logic                     a_next_first,
+  input  logic                     a_next_last,
+  input  logic                     a_next_context,
+  input  logic [4:0]               a_next_word,
+  input  logic                     a_third_first,
+  input  logic                     a_third_context,
+  input  logic [4:0]               a_third_word,
+  input  logic                     a_arrive_valid,
+  input  logic                     a_arrive_first,
+  input  logic                     a_arrive_context,
+  input  logic [4:0]               a_arrive_word,
+  output logic [1:0]               a_pop,
+
+  input  logic [1:0][4:0]          b_last_word,
+
+  // B store read port
+  output logic                     b_read,
+  output logic [5:0]               b_read_address,
+  input  logic                     b_read_granted,
+  input  logic [255:0]             b_read_data,
+
+  // match vector
+  input  logic                     room,
+  output logic                     compare,
+  output logic                     drain_close,
+  output logic                     match_valid,
+  output logic                     match_close,
+  output logic                     match_context,
+  output logic [WINDOW-1:0]        match_hit,
+  output logic [WINDOW-1:0]        match_newest,
+  output logic [WINDOW-1:0][WINDOW:0] match_rank,
+  output logic [WINDOW:0]          match_count,
+  output logic [WINDOW-1:0][7:0]   match_index,
+  output logic [WINDOW-1:0][15:0]  match_value,
+  output logic [WINDOW-1:0][15:0]  match_scale
+);
+
+  localparam int W = WINDOW;
+  localparam int CW = $clog2(W + 1);
+  localparam logic [15:0] PAD = 16'hFFFF;
+
+  // row state
+  logic                 row_active;
+  logic                 drain;
+  logic                 row_context;
+  logic [4:0]           row_last_word;
+  logic                 a_more;
+  logic [2:0]           a_offset;
+  logic                 predict;
+
+  // windows with a real flag for every entry, and the held B word
+  logic [W-1:0][15:0]   wa_coord;
+  logic [W-1:0][15:0]   wa_value;
+  logic [W-1:0]         wa_real;
+  logic [15:0]          max_a;
+  logic [15:0]          max_b;
+  logic [W-1:0][15:0]   wb_coord;
+  logic [W-1:0][15:0]   wb_scale;
+  logic [W-1:0]         wb_real;
+  logic [7:0]           wb_base;
+  logic [7:0][15:0]     x_coord;
+  logic [7:0][15:0]     x_scale;
+  logic [7:0]           x_real;
+  logic [3:0]           x_offset;
+  logic [5:0]           b_word;
+  logic                 slot_pad;
+
+  // what the B store returns in this cycle
+  logic                 look_valid;
+  logic                 start_valid;
+  logic                 start_context;
+  logic [4:0]           start_word;
+
+  logic [7:0][15:0]     rd_coord;
+  logic [7:0][15:0]     rd_scale;
+  logic [7:0]           rd_real;
+
+  assign rd_coord = b_read_data[127:0];
+  assign rd_scale = b_read_data[255:128];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      rd_real[j] = (rd_coord[j] != PAD);
+    end
+  end
+
+  // A view
+  logic                 head_present;
+  logic                 next_present;
+  logic                 head_pad;
+  logic                 head_absent;
+  logic                 next_pad;
+  logic                 next_absent;
+  logic [15:0][15:0]    a_cat_coord;
+  logic [15:0][15:0]    a_cat_value;
+  logic [15:0]          a_cat_real;
+  logic [7:0]           a_offset_select;
+  logic [W-1:0][15:0]   view_a_coord;
+  logic [W-1:0][15:0]   view_a_value;
+  logic [W-1:0]         view_a_real;
+
+  assign head_present = (a_count != 3'd0);
+  assign next_present = (a_count > 3'd1);
+  assign head_pad = ~a_more;
+  assign head_absent = a_more & ~head_present;
+  assign next_pad = ~a_more | (head_present & a_head_last);
+  assign next_absent = ~next_pad & ~next_present;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      a_cat_coord[j] = head_pad ? PAD : a_head_coord[j];
+      a_cat_value[j] = a_head_value[j];
+      a_cat_real[j] = ~head_pad & ~head_absent & a_head_real[j];
+      a_cat_coord[8 + j] = next_pad ? PAD : a_next_coord[j];
+      a_cat_value[8 + j] = a_next_value[j];
+      a_cat_real[8 + j] = ~next_pad & ~next_absent & a_next_real[j];
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      a_offset_select[o] = (a_offset == o[2:0]);
+    end
+  end
+
+  always_comb begin
+    view_a_coord = '0;
+    view_a_value = '0;
+    view_a_real = '0;
+    for (int i = 0; i < W; i++) begin
+      for (int o = 0; o < 8; o++) begin
+        view_a_coord[i] = view_a_coord[i] | ({16{a_offset_select[o]}} & a_cat_coord[i + o]);
+        view_a_value[i] = view_a_value[i] | ({16{a_offset_select[o]}} & a_cat_value[i + o]);
+        view_a_real[i] = view_a_real[i] | (a_offset_select[o] & a_cat_real[i + o]);
+      end
+    end
+  end
+
+  // B view, entries past the fiber's last word read as pads
+  logic                 slot_absent;
+  logic                 slot_ready;
+  logic [7:0][15:0]     slot_coord;
+  logic [7:0]           slot_real;
+  logic [15:0][15:0]    b_cat_coord;
+  logic [15:0][15:0]    b_cat_scale;
+  logic [15:0]          b_cat_real;
+  logic [8:0]           x_offset_select;
+  logic [W-1:0][15:0]   view_b_coord;
+  logic [W-1:0][15:0]   view_b_scale;
+  logic [W-1:0]         view_b_real;
+
+  assign slot_absent = ~slot_pad & ~look_valid;
+  assign slot_ready = ~slot_absent;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      slot_coord[j] = slot_pad ? PAD : rd_coord[j];
+      slot_real[j] = ~slot_pad & rd_real[j];
+      b_cat_coord[j] = x_coord[j];
+      b_cat_scale[j] = x_scale[j];
+      b_cat_real[j] = x_real[j];
+      b_cat_coord[8 + j] = slot_coord[j];
+      b_cat_scale[8 + j] = rd_scale[j];
+      b_cat_real[8 + j] = slot_real[j] & look_valid;
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < 9; o++) begin
+      x_offset_select[o] = (x_offset == o[3:0]);
+    end
+  end
+
+  always_comb begin
+    view_b_coord = '0;
+    view_b_scale = '0;
+    view_b_real = '0;
+    for (int i = 0; i < W; i++) begin
+      for (int o = 0; o < 9; o++) begin
+        view_b_coord[i] = view_b_coord[i] | ({16{x_offset_select[o]}} & b_cat_coord[i + o]);
+        view_b_scale[i] = view_b_scale[i] | ({16{x_offset_select[o]}} & b_cat_scale[i + o]);
+        view_b_real[i] = view_b_real[i] | (x_offset_select[o] & b_cat_real[i + o]);
+      end
+    end
+  end
+
+  // real entries of the A window; the window maxima are kept in registers
+  logic [W-1:0]         last_a;
+  logic                 any_a;
+  logic                 any_b;
+  logic [CW-1:0]        real_a_number;
+
+  always_comb begin
+    for (int i = 0; i < W - 1; i++) begin
+      last_a[i] = wa_real[i] & ~wa_real[i + 1];
+    end
+    last_a[W - 1] = wa_real[W - 1];
+    real_a_number = '0;
+    for (int i = 0; i < W; i++) begin
+      real_a_number = real_a_number | ({CW{last_a[i]}} & CW'(i + 1));
+    end
+  end
+
+  assign any_a = wa_real[0];
+  assign any_b = wb_real[0];
+
+  // Drop masks, thermometers because both windows are sorted. Pads never drop, because a real
+  // maximum is always below 0xFFFF.
+  logic [W-1:0]         drop_a;
+  logic [W-1:0]         drop_b;
+  logic [W:0]           drop_a_count;
+  logic [W:0]           drop_b_count;
+  logic [CW-1:0]        drop_a_number;
+  logic [CW-1:0]        drop_b_number;
+  logic                 a_le_b;
+  logic                 b_le_a;
+
+  assign a_le_b = (max_a <= max_b);
+  assign b_le_a = (max_b <= max_a);
+
+  always_comb begin
+    for (int i = 0; i < W; i++) begin
+      drop_a[i] = any_b & (wa_coord[i] <= max_b);
+      drop_b[i] = any_a & (wb_coord[i] <= max_a);
+    end
+    drop_a_count[0] = ~drop_a[0];
+    drop_b_count[0] = ~drop_b[0];
+    for (int n = 1; n < W; n++) begin
+      drop_a_count[n] = drop_a[n - 1] & ~drop_a[n];
+      drop_b_count[n] = drop_b[n - 1] & ~drop_b[n];
+    end
+    drop_a_count[W] = drop_a[W - 1];
+    drop_b_count[W] = drop_b[W - 1];
+    drop_a_number = '0;
+    drop_b_number = '0;
+    for (int n = 1; n <= W; n++) begin
+      drop_a_number = drop_a_number | ({CW{drop_a_count[n]}} & n[CW-1:0]);
+      drop_b_number = drop_b_number | ({CW{drop_b_count[n]}} & n[CW-1:0]);
+    end
+  end
+
+  // compare matrix, match selection and the rank of every match
+  logic [W-1:0][W-1:0]  equal;
+  logic [W-1:0]         hit;
+  logic [W-1:0]         newest;
+  logic [W-1:0][7:0]    base_plus;
+  logic [W-1:0][7:0]    hit_index;
+  logic [W-1:0][15:0]   hit_scale;
+  logic [W-1:0][W:0]    hit_rank;
+  logic [W:0]           hit_count;
+
+  always_comb begin
+    for (int j = 0; j < W; j++) begin
+      base_plus[j] = wb_base + j[7:0];
+    end
+    for (int i = 0; i < W; i++) begin
+      hit_index[i] = '0;
+      hit_scale[i] = '0;
+      for (int j = 0; j < W; j++) begin
+        equal[i][j] = wa_real[i] & (wa_coord[i] == wb_coord[j]);
+        hit_index[i] = hit_index[i] | ({8{equal[i][j]}} & base_plus[j]);
+        hit_scale[i] = hit_scale[i] | ({16{equal[i][j]}} & wb_scale[j]);
+      end
+      hit[i] = |equal[i];
+    end
+    newest[W - 1] = hit[W - 1];
+    for (int i = W - 2; i >= 0; i--) begin
+      newest[i] = hit[i] & ~|(hit >> (i + 1));
+    end
+  end
+
+  // Rank of every match among the compare's matches, as one-hot counts summed by a parallel
+  // prefix, so the compaction needs no adder.
+  localparam int LEVELS = $clog2(W);
+
+  function automatic logic [W:0] onehot_add(input logic [W:0] x, input logic [W:0] y);
+    logic [W:0] sum;
+    sum = '0;
+    for (int a = 0; a <= W; a++) begin
+      for (int b = 0; a + b <= W; b++) begin
+        sum[a + b] = sum[a + b] | (x[a] & y[b]);
+      end
+    end
+    return sum;
+  endfunction
+
+  logic [LEVELS:0][W-1:0][W:0] prefix;
+
+  for (genvar i = 0; i < W; i++) begin : g_prefix_start
+    assign prefix[0][i] = hit[i] ? (W + 1)'(2) : (W + 1)'(1);
+  end
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_prefix_level
+    for (genvar i = 0; i < W; i++) begin : g_prefix_entry
+      if (((i >> l) & 1) == 1) begin : g_add
+        assign prefix[l + 1][i] = onehot_add(prefix[l][i], prefix[l][((i >> l) << l) - 1]);
+      end else begin : g_pass
+        assign prefix[l + 1][i] = prefix[l][i];
+      end
+    end
+  end
+
+  always_comb begin
+    hit_rank[0] = (W + 1)'(1);
+    for (int i = 1; i < W; i++) begin
+      hit_rank[i] = prefix[LEVELS][i - 1];
+    end
+    hit_count = prefix[LEVELS][W - 1];
+  end
+
+  // Completeness of the views and the first entry after each window, straight from registers
+  logic                 view_a_full;
+  logic                 view_b_full;
+  logic                 view_a_first_pad;
+  logic                 view_b_first_pad;
+
+  assign view_a_full = ~a_more | (head_present & (a_head_last | next_present | ({1'b0, a_offset} <= 4'(8 - W))));
+  assign view_b_full = slot_ready | (x_offset <= 4'(8 - W));
+  assign view_a_first_pad = ~a_more | (head_present & ~|(a_head_real & a_offset_select));
+  assign view_b_first_pad = x_offset_select[8] ? (slot_pad | (look_valid & ~rd_real[0])) : ~|(x_real & x_offset_select[7:0]);
+
+  // row end
+  logic                 a_end_seen;
+  logic                 b_end_seen;
+  logic                 a_done;
+  logic                 b_done;
+  logic                 a_last_seen;
+  logic                 close;
+  logic                 to_drain;
+
+  assign a_end_seen = ~wa_real[W - 1] | view_a_first_pad;
+  assign b_end_seen = ~wb_real[W - 1] | view_b_first_pad;
+  assign a_done = ~any_a | (a_le_b & a_end_seen);
+  assign b_done = ~any_b | (b_le_a & b_end_seen);
+  assign a_last_seen = ~a_more | (head_present & a_head_last) | (next_present & a_next_last);
+  assign close = a_done | (b_done & a_last_seen);
+  assign to_drain = b_done & ~close;
+
+  // cycle actions
+  logic                 advance;
+  logic                 drain_pop;
+  logic                 close_now;
+  logic                 load;
+  logic                 load_from_next;
+
+  assign compare = row_active & ~drain & room & (predict | (view_a_full & view_b_full));
+  assign advance = compare & ~close & ~to_drain;
+  assign drain_pop = row_active & drain & head_present & (~a_head_last | room);
+  assign drain_close = drain_pop & a_head_last;
+  assign close_now = (compare & close) | drain_close;
+  assign load = start_valid & (~row_active | (compare & predict));
+  assign load_from_next = row_active & a_more;
+
+  // refill by the drop counts
+  logic [2*W-1:0][15:0] cat_a_coord;
+  logic [2*W-1:0][15:0] cat_a_value;
+  logic [2*W-1:0]       cat_a_real;
+  logic [2*W-1:0][15:0] cat_b_coord;
+  logic [2*W-1:0][15:0] cat_b_scale;
+  logic [2*W-1:0]       cat_b_real;
+  logic [W-1:0][15:0]   shift_a_coord;
+  logic [W-1:0][15:0]   shift_a_value;
+  logic [W-1:0]         shift_a_real;
+  logic [W-1:0][15:0]   shift_b_coord;
+  logic [W-1:0][15:0]   shift_b_scale;
+  logic [W-1:0]         shift_b_real;
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      cat_a_coord[k] = wa_coord[k];
+      cat_a_value[k] = wa_value[k];
+      cat_a_real[k] = wa_real[k];
+      cat_b_coord[k] = wb_coord[k];
+      cat_b_scale[k] = wb_scale[k];
+      cat_b_real[k] = wb_real[k];
+      cat_a_coord[W + k] = view_a_coord[k];
+      cat_a_value[W + k] = view_a_value[k];
+      cat_a_real[W + k] = view_a_real[k];
+      cat_b_coord[W + k] = view_b_coord[k];
+      cat_b_scale[W + k] = view_b_scale[k];
+      cat_b_real[W + k] = view_b_real[k];
+    end
+  end
+
+  always_comb begin
+    shift_a_coord = '0;
+    shift_a_value = '0;
+    shift_a_real = '0;
+    shift_b_coord = '0;
+    shift_b_scale = '0;
+    shift_b_real = '0;
+    for (int i = 0; i < W; i++) begin
+      for (int n = 0; n <= W; n++) begin
+        shift_a_coord[i] = shift_a_coord[i] | ({16{drop_a_count[n]}} & cat_a_coord[i + n]);
+        shift_a_value[i] = shift_a_value[i] | ({16{drop_a_count[n]}} & cat_a_value[i + n]);
+        shift_a_real[i] = shift_a_real[i] | (drop_a_count[n] & cat_a_real[i + n]);
+        shift_b_coord[i] = shift_b_coord[i] | ({16{drop_b_count[n]}} & cat_b_coord[i + n]);
+        shift_b_scale[i] = shift_b_scale[i] | ({16{drop_b_count[n]}} & cat_b_scale[i + n]);
+        shift_b_real[i] = shift_b_real[i] | (drop_b_count[n] & cat_b_real[i + n]);
+      end
+    end
+  end
+
+  // Maxima of the next windows: the last real entry among the W entries that follow a drop of n
+  logic [2*W-1:0]       end_cat_a;
+  logic [2*W-1:0]       end_cat_b;
+  logic [15:0]          last_cat_a;
+  logic [15:0]          last_cat_b;
+  logic [W:0][15:0]     max_a_after;
+  logic [W:0][15:0]     max_b_after;
+  logic [15:0]          max_a_next;
+  logic [15:0]          max_b_next;
+
+  always_comb begin
+    for (int k = 0; k < 2 * W - 1; k++) begin
+      end_cat_a[k] = cat_a_real[k] & ~cat_a_real[k + 1];
+      end_cat_b[k] = cat_b_real[k] & ~cat_b_real[k + 1];
+    end
+    end_cat_a[2 * W - 1] = cat_a_real[2 * W - 1];
+    end_cat_b[2 * W - 1] = cat_b_real[2 * W - 1];
+    last_cat_a = '0;
+    last_cat_b = '0;
+    for (int k = 0; k < 2 * W; k++) begin
+      last_cat_a = last_cat_a | ({16{end_cat_a[k]}} & cat_a_coord[k]);
+      last_cat_b = last_cat_b | ({16{end_cat_b[k]}} & cat_b_coord[k]);
+    end
+    max_a_next = '0;
+    max_b_next = '0;
+    for (int n = 0; n <= W; n++) begin
+      max_a_after[n] = cat_a_real[n + W - 1] ? cat_a_coord[n + W - 1] : last_cat_a;
+      max_b_after[n] = cat_b_real[n + W - 1] ? cat_b_coord[n + W - 1] : last_cat_b;
+      max_a_next = max_a_next | ({16{drop_a_count[n]}} & max_a_after[n]);
+      max_b_next = max_b_next | ({16{drop_b_count[n]}} & max_b_after[n]);
+    end
+  end
+
+  // maxima of the windows loaded for a new row
+  logic [7:0]           load_real;
+  logic [7:0][15:0]     load_coord;
+  logic [15:0]          load_max_a;
+  logic [15:0]          load_max_b;
+
+  assign load_real = load_from_next ? a_next_real : a_head_real;
+  assign load_coord = load_from_next ? a_next_coord : a_head_coord;
+
+  always_comb begin
+    load_max_a = '0;
+    load_max_b = '0;
+    for (int i = 0; i < W; i++) begin
+      if (i == W - 1) begin
+        load_max_a = load_max_a | ({16{load_real[i]}} & load_coord[i]);
+        load_max_b = load_max_b | ({16{rd_real[i]}} & rd_coord[i]);
+      end else begin
+        load_max_a = load_max_a | ({16{load_real[i] & ~load_real[i + 1]}} & load_coord[i]);
+        load_max_b = load_max_b | ({16{rd_real[i] & ~rd_real[i + 1]}} & rd_coord[i]);
+      end
+    end
+  end
+
+  // look-ahead bookkeeping, taken from the drop thermometers
+  logic                 a_consumed;
+  logic                 x_consumed;
+  logic                 x_refill;
+  logic [2:0]           a_offset_next;
+  logic [4:0]           x_sum;
+  logic [3:0]           x_offset_next;
+  logic [5:0]           b_word_next;
+
+  always_comb begin
+    a_consumed = 1'b0;
+    for (int o = 0; o < 8; o++) begin
+      if (8 - o <= W) begin
+        a_consumed = a_consumed | (a_offset_select[o] & drop_a[7 - o]);
+      end
+    end
+    x_consumed = x_offset_select[8];
+    for (int o = 0; o < 8; o++) begin
+      if (8 - o <= W) begin
+        x_consumed = x_consumed | (x_offset_select[o] & drop_b[7 - o]);
+      end
+    end
+  end
+
+  assign a_offset_next = a_offset + 3'(drop_a_number);
+  assign x_sum = {1'b0, x_offset} + 5'(drop_b_number);
+  assign x_refill = compare & x_consumed & slot_ready;
+  assign b_word_next = x_refill ? b_word + 6'd1 : b_word;
+
+  always_comb begin
+    if (~x_consumed) begin
+      x_offset_next = x_sum[3:0];
+    end else if (slot_ready) begin
+      x_offset_next = 4'(x_sum - 5'd8);
+    end else begin
+      x_offset_next = 4'd8;
+    end
+  end
+
+  // Close of the next compare, predicted for a compare that drops the whole B window while the
+  // rest of the row already sits in the A window. The next B window is then the B view, and the
+  // row's last real coordinate, kept by the beat FIFO for every beat, is the next A maximum.
+  logic [4:0]           stream_real;
+  logic [15:0]          row_max;
+  logic                 row_in_window;
+  logic [W-1:0]         last_view_b;
+  logic                 row_below;
+  logic                 predict_fire;
+  logic                 predict_next;
+
+  always_comb begin
+    stream_real = 5'd0;
+    row_max = max_a;
+    row_in_window = ~a_more;
+    if (a_more & head_present & a_head_last) begin
+      row_in_window = 1'b1;
+      if (a_head_count > {1'b0, a_offset}) begin
+        stream_real = 5'(a_head_count - {1'b0, a_offset});
+        row_max = a_head_max;
+      end
+    end
+    row_in_window = row_in_window & (6'(real_a_number) + 6'(stream_real) <= 6'(W));
+  end
+
+  always_comb begin
+    for (int n = 0; n < W - 1; n++) begin
+      last_view_b[n] = view_b_real[n] & ~view_b_real[n + 1];
+    end
+    last_view_b[W - 1] = view_b_real[W - 1];
+    row_below = 1'b0;
+    for (int n = 0; n < W; n++) begin
+      row_below = row_below | (last_view_b[n] & (row_max <= view_b_coord[n]));
+    end
+  end
+
+  assign predict_fire = drop_b[W - 1] & row_in_window & row_below;
+  assign predict_next = compare & predict_fire;
+
+  // first beat of the next row
+  logic                 next_row_known;
+  logic [1:0]           next_row_position;
+  logic                 next_row_valid;
+  logic                 next_row_context;
+  logic [4:0]           next_row_word;
+
+  always_comb begin
+    next_row_known = 1'b1;
+    next_row_position = 2'd0;
+    if (row_active & a_more) begin
+      if (head_present & a_head_last) begin
+        next_row_position = 2'd1;
+      end else if (next_present & a_next_last) begin
+        next_row_position = 2'd2;
+      end else begin
+        next_row_known = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    next_row_valid = 1'b0;
+    next_row_context = a_arrive_context;
+    next_row_word = a_arrive_word;
+    if ({1'b0, next_row_position} == a_count) begin
+      next_row_valid = a_arrive_valid & a_arrive_first;
+    end else if (next_row_position == 2'd0) begin
+      next_row_valid = a_head_first;
+      next_row_context = a_head_context;
+      next_row_word = a_head_word;
+    end else if (next_row_position == 2'd1) begin
+      next_row_valid = a_next_first & next_present;
+      next_row_context = a_next_context;
+      next_row_word = a_next_word;
+    end else begin
+      next_row_valid = a_third_first & (a_count > 3'd2);
+      next_row_context = a_third_context;
+      next_row_word = a_third_word;
+    end
+    next_row_valid = next_row_valid & next_row_known;
+  end
+
+  // B store requests: the new row's second word, a start word, or the look-ahead word
+  logic [5:0]           start_next_word;
+  logic                 start_next_ok;
+  logic                 start_pad;
+  logic                 look_ok;
+  logic                 look_next_ok;
+  logic                 want_start;
+  logic                 want_look;
+
+  assign start_next_word = {1'b0, start_word} + 6'd1;
+  assign start_next_ok = (start_next_word <= {1'b0, b_last_word[start_context]});
+  assign start_pad = (start_word > b_last_word[start_context]);
+  assign look_ok = (b_word <= {1'b0, row_last_word});
+  assign look_next_ok = (b_word < {1'b0, row_last_word});
+  assign want_start = next_row_valid & ~load & (~row_active | close_now | predict_next);
+  assign want_look = row_active & ~drain & ~close_now & ~predict_next & (x_refill ? look_next_ok : look_ok);
+
+  always_comb begin
+    if (load) begin
+      b_read = start_next_ok;
+      b_read_address = {start_context, start_next_word[4:0]};
+    end else if (want_start) begin
+      b_read = 1'b1;
+      b_read_address = {next_row_context, next_row_word};
+    end else begin
+      b_read = want_look;
+      b_read_address = {row_context, b_word_next[4:0]};
+    end
+  end
+
+  // pops of the beat FIFO
+  logic                 pop_row;
+  logic                 pop_second;
+  logic                 pop_load;
+
+  assign pop_row = (compare & close & a_more) | (advance & a_more & a_consumed) | drain_pop;
+  assign pop_second = compare & close & a_more & ~a_head_last;
+  assign pop_load = load & (W == 8);
+  assign a_pop = {1'b0, pop_row} + {1'b0, pop_second} + {1'b0, pop_load};
+
+  // control registers
+  logic                 load_last;
+
+  assign load_last = load_from_next ? a_next_last : a_head_last;
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      row_active <= 1'b0;
+      drain <= 1'b0;
+      predict <= 1'b0;
+      look_valid <= 1'b0;
+      start_valid <= 1'b0;
+    end else begin
+      row_active <= load | (row_active & ~close_now);
+      drain <= ~load & ~close_now & (drain | (compare & to_drain));
+      predict <= ~load & ~close_now & predict_next;
+      look_valid <= b_read_granted & (load ? start_next_ok : (~want_start & want_look));
+      start_valid <= b_read_granted & want_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (want_start) begin
+      start_context <= next_row_context;
+      start_word <= next_row_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      row_context <= start_context;
+      row_last_word <= b_last_word[start_context];
+      a_more <= (W == 8) ? ~load_last : 1'b1;
+      a_offset <= 3'(W % 8);
+      x_offset <= 4'(W);
+      b_word <= start_next_word;
+      slot_pad <= ~start_next_ok;
+    end else if (compare) begin
+      a_more <= a_more & ~(a_consumed & a_head_last);
+      a_offset <= a_offset_next;
+      x_offset <= x_offset_next;
+      b_word <= b_word_next;
+      slot_pad <= x_refill ? ~look_next_ok : ~look_ok;
+    end
+  end
+
+  // windows
+  logic                 window_enable;
+  logic                 window_clk;
+
+  assign window_enable = load | compare;
+
+  ssu_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    for (int i = 0; i < W; i++) begin
+      if (load) begin
+        wa_coord[i] <= load_coord[i];
+        wa_value[i] <= load_from_next ? a_next_value[i] : a_head_value[i];
+        wa_real[i] <= load_real[i];
+        wb_coord[i] <= start_pad ? PAD : rd_coord[i];
+        wb_scale[i] <= rd_scale[i];
+        wb_real[i] <= ~start_pad & rd_real[i];
+      end else begin
+        wa_coord[i] <= shift_a_coord[i];
+        wa_value[i] <= shift_a_value[i];
+        wa_real[i] <= shift_a_real[i];
+        wb_coord[i] <= shift_b_coord[i];
+        wb_scale[i] <= shift_b_scale[i];
+        wb_real[i] <= shift_b_real[i];
+      end
+    end
+    if (load) begin
+      wb_base <= {start_word, 3'd0};
+      max_a <= load_max_a;
+      max_b <= load_max_b;
+    end else begin
+      wb_base <= wb_base + 8'(drop_b_number);
+      max_a <= max_a_next;
+      max_b <= max_b_next;
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (load) begin
+        x_coord[j] <= rd_coord[j];
+        x_scale[j] <= rd_scale[j];
+        x_real[j] <= rd_real[j];
+      end else if (x_consumed & slot_ready) begin
+        x_coord[j] <= slot_coord[j];
+        x_scale[j] <= rd_scale[j];
+        x_real[j] <= slot_real[j];
+      end
+    end
+  end
+
+  // match vector
+  logic                 match_clk;
+
+  ssu_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (compare),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      match_valid <= 1'b0;
+      match_close <= 1'b0;
+      match_hit <= '0;
+      match_count <= (W + 1)'(1);
+    end else begin
+      match_valid <= compare | drain_close;
+      match_close <= close_now;
+      match_hit <= compare ? hit : '0;
+      match_count <= compare ? hit_count : (W + 1)'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_context <= row_context;
+  end
+
+  always_ff @(posedge match_clk) begin
+    match_newest <= newest;
+    match_rank <= hit_rank;
+    match_index <= hit_index;
+    match_value <= wa_value;
+    match_scale <= hit_scale;
+  end
+
+endmodule

@@ -1,0 +1,308 @@
+// Pin registers of the lane, the A beat FIFO with its credit return, and the B fiber bookkeeping
+module ssu_lane_in (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // lane pins
+  input  logic                beat_valid,
+  input  logic                beat_kind,
+  input  logic                beat_first,
+  input  logic                beat_last,
+  input  logic                beat_context,
+  input  logic [4:0]          beat_word,
+  input  logic [255:0]        beat_data,
+  output logic                beat_credit,
+  input  logic                fill_valid,
+  input  logic                fill_context,
+  input  logic [7:0]          fill_row,
+  input  logic [127:0]        fill_data,
+  input  logic [1:0]          ctx_ready,
+  input  logic [1:0]          ctx_error,
+  input  logic                out_credit,
+
+  output logic                lane_rst_n,
+
+  // beat FIFO towards the intersector
+  output logic [2:0]          a_count,
+  output logic [7:0][15:0]    a_head_coord,
+  output logic [7:0][15:0]    a_head_value,
+  output logic [7:0]          a_head_real,
+  output logic [3:0]          a_head_count,
+  output logic [15:0]         a_head_max,
+  output logic                a_head_first,
+  output logic                a_head_last,
+  output logic                a_head_context,
+  output logic [4:0]          a_head_word,
+  output logic [7:0][15:0]    a_next_coord,
+  output logic [7:0][15:0]    a_next_value,
+  output logic [7:0]          a_next_real,
+  output logic                a_next_first,
+  output logic                a_next_last,
+  output logic                a_next_context,
+  output logic [4:0]          a_next_word,
+  output logic                a_third_first,
+  output logic                a_third_context,
+  output logic [4:0]          a_third_word,
+  output logic                a_arrive_valid,
+  output logic                a_arrive_first,
+  output logic                a_arrive_context,
+  output logic [4:0]          a_arrive_word,
+  input  logic [1:0]          a_pop,
+
+  // B store writes
+  output logic                b_write,
+  output logic [5:0]          b_write_address,
+  output logic [255:0]        b_write_data,
+  output logic [1:0][4:0]     b_last_word,
+
+  // registered fill bus and controls
+  output logic                fill_valid_q,
+  output logic                fill_context_q,
+  output logic [7:0]          fill_row_q,
+  output logic [127:0]        fill_data_q,
+  output logic [1:0]          ctx_ready_q,
+  output logic [1:0]          ctx_error_q,
+  output logic                out_credit_q
+);
+
+  // reset, once more inside the lane
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
+  // pin registers
+  logic                beat_valid_q;
+  logic                beat_kind_q;
+  logic                beat_first_q;
+  logic                beat_last_q;
+  logic                beat_context_q;
+  logic [4:0]          beat_word_q;
+  logic [255:0]        beat_data_q;
+
+  always_ff @(posedge clk) begin
+    if (~lane_rst_n) begin
+      beat_valid_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+      ctx_ready_q <= 2'b00;
+      ctx_error_q <= 2'b00;
+      out_credit_q <= 1'b0;
+    end else begin
+      beat_valid_q <= beat_valid;
+      fill_valid_q <= fill_valid;
+      ctx_ready_q <= ctx_ready;
+      ctx_error_q <= ctx_error;
+      out_credit_q <= out_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_kind_q <= beat_kind;
+    beat_first_q <= beat_first;
+    beat_last_q <= beat_last;
+    beat_context_q <= beat_context;
+    beat_word_q <= beat_word;
+    beat_data_q <= beat_data;
+    fill_context_q <= fill_context;
+    fill_row_q <= fill_row;
+    fill_data_q <= fill_data;
+  end
+
+  // B beats go straight to the B store
+  assign b_write = beat_valid_q & beat_kind_q;
+  assign b_write_address = {beat_context_q, beat_word_q};
+  assign b_write_data = beat_data_q;
+
+  always_ff @(posedge clk) begin
+    if (~lane_rst_n) begin
+      b_last_word <= '0;
+    end else if (b_write & beat_last_q) begin
+      b_last_word[beat_context_q] <= beat_word_q;
+    end
+  end
+
+  // real entries of the beat in the input register; pads only fill the end of a beat
+  logic [7:0][15:0]    arrive_coord;
+  logic [7:0]          arrive_real;
+  logic [3:0]          arrive_count;
+  logic [15:0]         arrive_max;
+
+  assign arrive_coord = beat_data_q[127:0];
+
+  always_comb begin
+    arrive_count = 4'd0;
+    arrive_max = 16'd0;
+    for (int e = 0; e < 8; e++) begin
+      arrive_real[e] = (arrive_coord[e] != 16'hFFFF);
+    end
+    for (int e = 0; e < 8; e++) begin
+      if (arrive_real[e]) begin
+        arrive_count = 4'(e + 1);
+        arrive_max = arrive_coord[e];
+      end
+    end
+  end
+
+  // A beat FIFO, four entries
+  logic                push;
+  logic [1:0]          tail;
+  logic [1:0]          head;
+  logic [2:0]          count;
+  logic [3:0][255:0]   entry_data;
+  logic [3:0]          entry_first;
+  logic [3:0]          entry_last;
+  logic [3:0]          entry_context;
+  logic [3:0][4:0]     entry_word;
+  logic [3:0][7:0]     entry_real;
+  logic [3:0][3:0]     entry_count;
+  logic [3:0][15:0]    entry_max;
+
+  assign push = beat_valid_q & ~beat_kind_q;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] data_q;
+    logic         first_q;
+    logic         last_q;
+    logic         context_q;
+    logic [4:0]   word_q;
+    logic [7:0]   real_q;
+    logic [3:0]   count_q;
+    logic [15:0]  max_q;
+
+    ssu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (tail == e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= beat_data_q;
+      first_q <= beat_first_q;
+      last_q <= beat_last_q;
+      context_q <= beat_context_q;
+      word_q <= beat_word_q;
+      real_q <= arrive_real;
+      count_q <= arrive_count;
+      max_q <= arrive_max;
+    end
+
+    assign entry_data[e] = data_q;
+    assign entry_first[e] = first_q;
+    assign entry_last[e] = last_q;
+    assign entry_context[e] = context_q;
+    assign entry_word[e] = word_q;
+    assign entry_real[e] = real_q;
+    assign entry_count[e] = count_q;
+    assign entry_max[e] = max_q;
+  end
+
+  // next pointer and count for each number of pops, so the late pop count only selects
+  logic [2:0][1:0]     head_after;
+  logic [2:0][2:0]     count_after;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      head_after[k] = head + 2'(k);
+      count_after[k] = count + {2'b00, push} - 3'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~lane_rst_n) begin
+      tail <= 2'd0;
+      head <= 2'd0;
+      count <= 3'd0;
+    end else begin
+      tail <= tail + {1'b0, push};
+      head <= head_after[a_pop];
+      count <= count_after[a_pop];
+    end
+  end
+
+  // beat data of the first two entries
+  logic [1:0]          head_next;
+  logic [255:0]        head_data;
+  logic [255:0]        next_data;
+
+  assign head_next = head + 2'd1;
+  assign head_data = entry_data[head];
+  assign next_data = entry_data[head_next];
+
+  assign a_count = count;
+  assign a_head_coord = head_data[127:0];
+  assign a_head_value = head_data[255:128];
+  assign a_next_coord = next_data[127:0];
+  assign a_next_value = next_data[255:128];
+
+  // Copies of the small fields of the first three entries, kept in registers so that the
+  // intersector's close prediction and start request do not go through the read pointer.
+  logic [3:0][35:0]    entry_small;
+  logic [35:0]         arrive_small;
+  logic [2:0][2:0][35:0] slot_after;
+  logic [2:0][35:0]    slot_next;
+  logic [35:0]         head_small;
+  logic [15:0]         next_small;
+  logic [6:0]          third_small;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      entry_small[e] = {entry_real[e], entry_first[e], entry_last[e], entry_context[e], entry_word[e], entry_count[e],
+                        entry_max[e]};
+    end
+  end
+
+  assign arrive_small = {arrive_real, beat_first_q, beat_last_q, beat_context_q, beat_word_q, arrive_count, arrive_max};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (3'(p + k) == count) begin
+          slot_after[k][p] = arrive_small;
+        end else begin
+          slot_after[k][p] = entry_small[head + 2'(k + p)];
+        end
+      end
+    end
+    for (int p = 0; p < 3; p++) begin
+      slot_next[p] = slot_after[a_pop][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_small <= slot_next[0];
+    next_small <= slot_next[1][35:20];
+    third_small <= {slot_next[2][27], slot_next[2][25:20]};
+  end
+
+  assign {a_head_real, a_head_first, a_head_last, a_head_context, a_head_word, a_head_count, a_head_max} = head_small;
+  assign {a_next_real, a_next_first, a_next_last, a_next_context, a_next_word} = next_small;
+  assign {a_third_first, a_third_context, a_third_word} = third_small;
+
+  // the beat in the input register, pushed at the end of this cycle
+  assign a_arrive_valid = push;
+  assign a_arrive_first = beat_first_q;
+  assign a_arrive_context = beat_context_q;
+  assign a_arrive_word = beat_word_q;
+
+  // credit return, one pulse a cycle for every entry freed, counted from the pops of the last cycle
+  logic [1:0]          popped;
+  logic [2:0]          credit_owed;
+  logic [2:0]          credit_total;
+
+  assign credit_total = credit_owed + {1'b0, popped};
+
+  always_ff @(posedge clk) begin
+    if (~lane_rst_n) begin
+      popped <= 2'd0;
+      credit_owed <= 3'd0;
+      beat_credit <= 1'b0;
+    end else begin
+      popped <= a_pop;
+      credit_owed <= credit_total - {2'b00, (credit_total != 3'd0)};
+      beat_credit <= (credit_total != 3'd0);
+    end
+  end
+
+endmodule
