@@ -30,9 +30,8 @@ package ssu_model_pkg;
     logic [127:0] dense;
   } match_t;
 
-  // Dense memory
-  // Every element is a fixed hash of its byte address, so the bench memory and the model agree
-  // without a stored image.
+  // Every dense element is a fixed hash of its byte address, so the bench memory and the model
+  // agree without a stored image.
   function automatic logic [15:0] dense_element(logic [39:0] row_address, int element);
     logic [31:0] x;
     x = row_address[35:4] ^ {row_address[39:36], 28'd0};
@@ -101,8 +100,7 @@ package ssu_model_pkg;
     return (b_length + WORD_ENTRIES - 1) / WORD_ENTRIES;
   endfunction
 
-  // Intersector window
-  // The row starts at the last B word whose first coordinate is at most the row's first
+  // Intersector window. The row starts at the last B word whose first coordinate is at most the row's first
   // coordinate. Each compare drops every entry not above the smaller window maximum from both
   // windows and refills them in order. Pads take no part, so they are left out of the queues.
   function automatic int start_word(coord_queue_t b_coord, logic [15:0] first);
@@ -168,7 +166,7 @@ package ssu_model_pkg;
     logic [3:0]  lane_mask;
     bit          context_id;
     bit          misaligned;
-    bit          fill_error;
+    bit          fill_error;     // set from the responses of the fill's latest read
     bit          b_done;
     int          rows_taken;
     int          next_lane;
@@ -236,6 +234,8 @@ package ssu_model_pkg;
     match_t  match_list[$];
     int      first_match_compare;
     int      closing_compare;
+
+    // measured by the bench
     int      port_cycle;
     int      first_transfer_cycle;
     int      done_cycle;

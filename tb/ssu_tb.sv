@@ -147,6 +147,7 @@ module ssu_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // The NoC clock starts off the core clock's grid, so the two never share an edge.
   initial begin
     #(NOC_START_NS);
     forever #(NOC_PERIOD_NS / 2.0) noc_clk = ~noc_clk;
@@ -215,6 +216,8 @@ module ssu_tb;
     .scan_out      (scan_out)
   );
 
+  int cycle = 0;
+
   ssu_model #(8) model;
   random_source  stim;
   random_source  port_random;
@@ -226,15 +229,14 @@ module ssu_tb;
     $fatal(1, "%s", reason);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Core clock side
-  // ---------------------------------------------------------------------------------------------
 
-  int cycle = 0;
   bit checking = 1'b0;
   int last_progress = 0;
 
-  // sender
+  // The sender keeps a flag beside its item handle because Verilator 5.046 drops a null test on a
+  // class handle from a compound condition. For the same reason queue elements are read only
+  // inside an if that has checked the size.
   fiber_item send_queue[$];
   fiber_item current_item = null;
   bit        item_active = 1'b0;
@@ -470,10 +472,11 @@ module ssu_tb;
 
   function automatic void watchdog();
     if (cycle >= max_cycles) fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
-    if (checking && !core_reset_active && (sender_busy() || model.rows_pending() > 0)
-        && cycle - last_progress > STALL_LIMIT) begin
-      fail($sformatf("watchdog: no beat taken and no transfer for %0d cycles, %0d rows outstanding",
-                     STALL_LIMIT, model.rows_pending()));
+    if (!sender_busy() && model.rows_pending() == 0) last_progress = cycle;
+    if (checking && !core_reset_active && cycle - last_progress > STALL_LIMIT) begin
+      $display("watchdog: %0d rows outstanding, %0d of %0d fills read, %0d bursts open", model.rows_pending(),
+               next_fill, model.fills.size(), bursts.size());
+      fail($sformatf("watchdog: no beat taken and no transfer for %0d cycles", STALL_LIMIT));
     end
   endfunction
 
@@ -486,9 +489,7 @@ module ssu_tb;
     cycle++;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // NoC clock side: AXI memory and read checks
-  // ---------------------------------------------------------------------------------------------
 
   int noc_cycle = 0;
   bit noc_checking = 1'b0;
@@ -771,9 +772,7 @@ module ssu_tb;
     noc_cycle++;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Stimulus
-  // ---------------------------------------------------------------------------------------------
 
   function automatic logic [15:0] nonzero_value();
     logic [15:0] value;
@@ -934,8 +933,16 @@ module ssu_tb;
     return row;
   endfunction
 
+  // Pads carry junk values, which the unit must ignore.
   function automatic fiber_item queue_item(logic [1:0] kind, beat_t beats[$], tile_plan plan);
     fiber_item item;
+    if (kind == KIND_A || kind == KIND_B) begin
+      foreach (beats[b]) begin
+        for (int i = 0; i < WORD_ENTRIES; i++) begin
+          if (beats[b][16*i +: 16] == PAD) beats[b][128 + 16*i +: 16] = 16'(stim.next());
+        end
+      end
+    end
     item = new(kind, beats, plan);
     send_queue.push_back(item);
     return item;
@@ -1048,9 +1055,7 @@ module ssu_tb;
     return plan;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // Run control
-  // ---------------------------------------------------------------------------------------------
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -1124,18 +1129,7 @@ module ssu_tb;
     $finish;
   endtask
 
-  function automatic void rate_line(string label, int first, int last);
-    int beats;
-    beats = 0;
-    foreach (beat_log[i]) if (beat_log[i] >= first && beat_log[i] < last) beats++;
-    $display("%s: %0d beats in %0d cycles, %0.1f beats per 1000 cycles", label, beats, last - first,
-             1000.0 * beats / (last - first));
-  endfunction
-
-  // ---------------------------------------------------------------------------------------------
   // Runs
-  // ---------------------------------------------------------------------------------------------
-
 
   // Cycles of every A beat of a tile, in the order taken
   function automatic int_queue_t a_beat_cycles(tile_plan plan);
@@ -1225,6 +1219,12 @@ module ssu_tb;
     $display("FIGURE rows_per_kcycle %0.1f", 1000.0 * rows / (last - first));
     $display("FIGURE steady_start_ns %0.3f", edge_time(first));
     $display("FIGURE steady_end_ns %0.3f", edge_time(last));
+
+    // The run fails only 1% below the stated rates, so that a lane cycle lost at the window
+    // edge does not decide it. The figures carry the exact rates.
+    if (1000.0 * beats / (last - first) < 990.0 || 1000.0 * rows / (last - first) < 3960.0) begin
+      fail("the steady window runs more than 1% below one beat and four rows a cycle");
+    end
     finish_run();
   endtask
 
@@ -1571,6 +1571,7 @@ module ssu_tb;
       tile_plan plans[$];
       tile_plan plan;
       int       threshold;
+      int       rows_before;
       plan = new_plan(fresh_base() + 40'(32 * stim.range(0, 127)), 4'hF, 1'(it % 2));
       spread_b(plan, 256, stim.range(0, 100), 1, 5);
       for (int r = 0; r < 60; r++) plan.rows.push_back(throughput_row(plan, stim.range(1, 2), 32));
@@ -1587,8 +1588,10 @@ module ssu_tb;
         end
       end
       repeat (it % 8) @(posedge noc_clk);
+      rows_before = rows_done;
       noc_reset();
       repeat (stim.range(50, 300)) @(posedge noc_clk);
+      for (int n = 0; n < 3000 && rows_done < rows_before + 8; n++) @(posedge clk);
     end
     wait_idle();
 
@@ -1607,19 +1610,23 @@ module ssu_tb;
       queue_tiles(plans);
       for (int n = 0; n < 4000 && bursts.size() < 2; n++) @(posedge noc_clk);
       noc_reset();
-      if (fills_at_noc_reset != 2) fail($sformatf("%0d fills outstanding at the last NoC reset, expected 2", fills_at_noc_reset));
+      if (fills_at_noc_reset != 2) begin
+        fail($sformatf("%0d fills outstanding at the last NoC reset, expected 2", fills_at_noc_reset));
+      end
       latency_min = 10;
       latency_max = 30;
     end
     wait_idle();
-    $display("noc reset: %0d resets, %0d fills read again, %0d fill errors cleared by the new read, at most %0d fills outstanding at a reset",
+    $display("noc reset: %0d resets, %0d fills read again, %0d fill errors cleared by a new read, %0d fills open at most",
              noc_resets, fills_reissued, errors_cleared, most_fills_at_noc_reset);
     if (errors_cleared < 1) fail("no fill error was cleared by a read after a NoC reset");
     finish_run();
   endtask
 
   task automatic run_both_resets();
-    real offsets[16] = '{0.0, 3.0, 9.0, 13.0, -2.0, -7.0, -13.0, -17.0, 1.3, 5.6, 11.2, 13.5, -0.6, -4.4, -10.9, -17.5};
+    // Start of the NoC reset after the core reset, as a share of the core reset when positive and
+    // of the NoC reset when negative, so that the two always overlap.
+    real shares[16] = '{0.0, 0.2, 0.55, 0.8, -0.1, -0.35, -0.65, -0.8, 0.08, 0.35, 0.7, 0.75, -0.03, -0.2, -0.5, -0.75};
 
     max_cycles = 60000;
     arready_stall_percent = 20;
@@ -1629,18 +1636,18 @@ module ssu_tb;
     ready_low_percent = 20;
     ready_hold_max = 6;
 
-    foreach (offsets[i]) begin
+    foreach (shares[i]) begin
       tile_plan plans[$];
       for (int n = 0; n < 3; n++) plans.push_back(random_tile(24, 1'b1));
       queue_tiles(plans, 3);
       wait_cycles(stim.range(100, 700));
-      if (offsets[i] >= 0.0) begin
+      if (shares[i] >= 0.0) begin
         core_reset_request = 1'b1;
-        #(offsets[i]);
+        #(shares[i] * RESET_CYCLES * clk_period_ns);
         noc_reset_request = 1'b1;
       end else begin
         noc_reset_request = 1'b1;
-        #(-offsets[i]);
+        #(-shares[i] * RESET_CYCLES * NOC_PERIOD_NS);
         core_reset_request = 1'b1;
       end
       while (core_reset_request || !core_flushed) @(posedge clk);
@@ -1700,6 +1707,9 @@ module ssu_tb;
     beats = count_between(beat_log, first, last);
     rate = 1000.0 * beats / (last - first);
     $display("long rows of 32 beats: %0d beats taken in %0d cycles, %0.1f beats per 1000 cycles", beats, last - first, rate);
+
+    // Rows of 32 beats still meet the throughput condition, so the port must keep close to one
+    // beat a cycle. We allow 5% for the row boundaries inside the window.
     if (rate < 950.0) fail($sformatf("rows of 32 beats ran the port at %0.1f beats per 1000 cycles", rate));
     first = plans[2].row_items[2].beat_cycles[0];
     last = plans[2].row_items[7].beat_cycles[63] + 1;
