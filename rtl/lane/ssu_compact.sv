@@ -129,20 +129,26 @@ module ssu_compact #(
 
   always_comb begin
     for (int i = 0; i < W; i++) begin
-      hit_position[i] = held_valid ? {match_rank[i][W-1:0], 1'b0} : match_rank[i];
+      hit_position[i] = held_valid ? (match_rank[i] << 1) : match_rank[i];
     end
-    for (int b = 0; b < W; b++) begin
-      bank_position[b] = '0;
-      for (int p = 0; p < W; p++) begin
-        bank_position[b][p] = (int'(write_bank) == (b - p + W) % W);
-      end
-      bank_row[b] = (b < int'(write_bank)) ? write_row + 2'd1 : write_row;
-      select[b][0] = write_held & bank_position[b][0];
-      for (int i = 0; i < W; i++) begin
-        select[b][i + 1] = write_hit[i] & |(hit_position[i][W-1:0] & bank_position[b]);
-      end
-      select[b][W + 1] = new_empty & (held_valid ? bank_position[b][1] : bank_position[b][0]);
-      bank_write[b] = |select[b];
+  end
+
+  for (genvar b = 0; b < W; b++) begin : g_steer
+    for (genvar p = 0; p < W; p++) begin : g_position
+      assign bank_position[b][p] = (int'(write_bank) == (b - p + W) % W);
+    end
+
+    assign bank_row[b] = (b < int'(write_bank)) ? write_row + 2'd1 : write_row;
+    assign select[b][0] = write_held & bank_position[b][0];
+    assign select[b][W + 1] = new_empty & (held_valid ? bank_position[b][1] : bank_position[b][0]);
+
+    for (genvar i = 0; i < W; i++) begin : g_hit
+      assign select[b][i + 1] = write_hit[i] & |(hit_position[i][W-1:0] & bank_position[b]);
+    end
+
+    assign bank_write[b] = |select[b];
+
+    always_comb begin
       bank_entry[b] = {EW{select[b][0]}} & pack(held_context, held_last_out, 1'b0, held_index, held_value, held_scale);
       for (int i = 0; i < W; i++) begin
         bank_entry[b] = bank_entry[b] | ({EW{select[b][i + 1]}} & pack(match_context, match_close & match_newest[i], 1'b0,
@@ -157,12 +163,15 @@ module ssu_compact #(
 
   for (genvar b = 0; b < W; b++) begin : g_bank
     for (genvar r = 0; r < 4; r++) begin : g_row
+      logic          entry_write;
       logic          entry_clk;
       logic [EW-1:0] entry_q;
 
+      assign entry_write = bank_write[b] & (bank_row[b] == r);
+
       ssu_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (bank_write[b] & (bank_row[b] == r)),
+        .enable      (entry_write),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -248,9 +257,11 @@ module ssu_compact #(
   end
 
   // FIFO head
+  logic [3:0][EW-1:0]  head_bank;
   logic [EW-1:0]       head_entry;
 
-  assign head_entry = storage[read_bank][read_row];
+  assign head_bank = storage[read_bank];
+  assign head_entry = head_bank[read_row];
   assign head_valid = (count != '0);
   assign head_context = head_entry[42];
   assign head_last = head_entry[41];

@@ -13,11 +13,12 @@ module ssu_isect #(
 
   // beat FIFO, entries 0 to 2 and the beat in the input register
   input  logic [2:0]               a_count,
+  input  logic                     a_head_valid,
+  input  logic                     a_next_valid,
   input  logic [7:0][15:0]         a_head_coord,
   input  logic [7:0][15:0]         a_head_value,
   input  logic [7:0]               a_head_real,
   input  logic [3:0]               a_head_count,
-  input  logic [15:0]              a_head_max,
   input  logic                     a_head_first,
   input  logic                     a_head_last,
   input  logic                     a_head_context,
@@ -112,8 +113,6 @@ module ssu_isect #(
   end
 
   // A view
-  logic                 head_present;
-  logic                 next_present;
   logic                 head_pad;
   logic                 head_absent;
   logic                 next_pad;
@@ -126,12 +125,10 @@ module ssu_isect #(
   logic [W-1:0][15:0]   view_a_value;
   logic [W-1:0]         view_a_real;
 
-  assign head_present = (a_count != 3'd0);
-  assign next_present = (a_count > 3'd1);
   assign head_pad = ~a_more;
-  assign head_absent = a_more & ~head_present;
-  assign next_pad = ~a_more | (head_present & a_head_last);
-  assign next_absent = ~next_pad & ~next_present;
+  assign head_absent = a_more & ~a_head_valid;
+  assign next_pad = ~a_more | (a_head_valid & a_head_last);
+  assign next_absent = ~next_pad & ~a_next_valid;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -276,20 +273,28 @@ module ssu_isect #(
   logic [W-1:0][W:0]    hit_rank;
   logic [W:0]           hit_count;
 
-  always_comb begin
-    for (int j = 0; j < W; j++) begin
-      base_plus[j] = wb_base + j[7:0];
+  for (genvar j = 0; j < W; j++) begin : g_base
+    assign base_plus[j] = wb_base + 8'(j);
+  end
+
+  for (genvar i = 0; i < W; i++) begin : g_match
+    for (genvar j = 0; j < W; j++) begin : g_pair
+      assign equal[i][j] = wa_real[i] & (wa_coord[i] == wb_coord[j]);
     end
-    for (int i = 0; i < W; i++) begin
+
+    always_comb begin
       hit_index[i] = '0;
       hit_scale[i] = '0;
       for (int j = 0; j < W; j++) begin
-        equal[i][j] = wa_real[i] & (wa_coord[i] == wb_coord[j]);
         hit_index[i] = hit_index[i] | ({8{equal[i][j]}} & base_plus[j]);
         hit_scale[i] = hit_scale[i] | ({16{equal[i][j]}} & wb_scale[j]);
       end
-      hit[i] = |equal[i];
     end
+
+    assign hit[i] = |equal[i];
+  end
+
+  always_comb begin
     newest[W - 1] = hit[W - 1];
     for (int i = W - 2; i >= 0; i--) begin
       newest[i] = hit[i] & ~|(hit >> (i + 1));
@@ -341,9 +346,9 @@ module ssu_isect #(
   logic                 view_a_first_pad;
   logic                 view_b_first_pad;
 
-  assign view_a_full = ~a_more | (head_present & (a_head_last | next_present | ({1'b0, a_offset} <= 4'(8 - W))));
+  assign view_a_full = ~a_more | (a_head_valid & (a_head_last | a_next_valid | ({1'b0, a_offset} <= 4'(8 - W))));
   assign view_b_full = slot_ready | (x_offset <= 4'(8 - W));
-  assign view_a_first_pad = ~a_more | (head_present & ~|(a_head_real & a_offset_select));
+  assign view_a_first_pad = ~a_more | (a_head_valid & ~|(a_head_real & a_offset_select));
   assign view_b_first_pad = x_offset_select[8] ? (slot_pad | (look_valid & ~rd_real[0])) : ~|(x_real & x_offset_select[7:0]);
 
   // row end
@@ -359,20 +364,18 @@ module ssu_isect #(
   assign b_end_seen = ~wb_real[W - 1] | view_b_first_pad;
   assign a_done = ~any_a | (a_le_b & a_end_seen);
   assign b_done = ~any_b | (b_le_a & b_end_seen);
-  assign a_last_seen = ~a_more | (head_present & a_head_last) | (next_present & a_next_last);
+  assign a_last_seen = ~a_more | (a_head_valid & a_head_last) | (a_next_valid & a_next_last);
   assign close = a_done | (b_done & a_last_seen);
   assign to_drain = b_done & ~close;
 
   // cycle actions
-  logic                 advance;
   logic                 drain_pop;
   logic                 close_now;
   logic                 load;
   logic                 load_from_next;
 
   assign compare = row_active & ~drain & room & (predict | (view_a_full & view_b_full));
-  assign advance = compare & ~close & ~to_drain;
-  assign drain_pop = row_active & drain & head_present & (~a_head_last | room);
+  assign drain_pop = row_active & drain & a_head_valid & (~a_head_last | room);
   assign drain_close = drain_pop & a_head_last;
   assign close_now = (compare & close) | drain_close;
   assign load = start_valid & (~row_active | (compare & predict));
@@ -484,7 +487,7 @@ module ssu_isect #(
     end
   end
 
-  // look-ahead bookkeeping, taken from the drop thermometers
+  // look-ahead bookkeeping
   logic                 a_consumed;
   logic                 x_consumed;
   logic                 x_refill;
@@ -492,20 +495,28 @@ module ssu_isect #(
   logic [4:0]           x_sum;
   logic [3:0]           x_offset_next;
   logic [5:0]           b_word_next;
+  logic                 a_reach;
+  logic                 x_reach;
+  logic [15:0]          a_edge;
+  logic [15:0]          x_edge;
 
+  // The head beat is used up when the window entry that holds its last entry drops. That entry
+  // is picked from registers first, so one comparator decides. The held B word works the same way.
   always_comb begin
-    a_consumed = 1'b0;
+    a_reach = 1'b0;
+    x_reach = 1'b0;
+    a_edge = '0;
+    x_edge = '0;
     for (int o = 0; o < 8; o++) begin
       if (8 - o <= W) begin
-        a_consumed = a_consumed | (a_offset_select[o] & drop_a[7 - o]);
+        a_reach = a_reach | a_offset_select[o];
+        x_reach = x_reach | x_offset_select[o];
+        a_edge = a_edge | ({16{a_offset_select[o]}} & wa_coord[7 - o]);
+        x_edge = x_edge | ({16{x_offset_select[o]}} & wb_coord[7 - o]);
       end
     end
-    x_consumed = x_offset_select[8];
-    for (int o = 0; o < 8; o++) begin
-      if (8 - o <= W) begin
-        x_consumed = x_consumed | (x_offset_select[o] & drop_b[7 - o]);
-      end
-    end
+    a_consumed = a_reach & any_b & (a_edge <= max_b);
+    x_consumed = x_offset_select[8] | (x_reach & any_a & (x_edge <= max_a));
   end
 
   assign a_offset_next = a_offset + 3'(drop_a_number);
@@ -525,37 +536,44 @@ module ssu_isect #(
 
   // Close of the next compare, predicted for a compare that drops the whole B window while the
   // rest of the row already sits in the A window. The next B window is then the B view, and the
-  // row's last real coordinate, kept by the beat FIFO for every beat, is the next A maximum.
-  logic [4:0]           stream_real;
-  logic [15:0]          row_max;
+  // A maximum stays the row's last real coordinate. When the row's last beat is the FIFO head,
+  // its real entries are all in the window once the read offset has passed them, because a row
+  // has pads only at its end.
   logic                 row_in_window;
-  logic [W-1:0]         last_view_b;
+  logic [15:0]          view_b_top;
+  logic [15:0]          view_b_span;
+  logic [15:0]          last_view_b;
+  logic [15:0]          max_a_below;
   logic                 row_below;
   logic                 predict_fire;
   logic                 predict_next;
 
-  always_comb begin
-    stream_real = 5'd0;
-    row_max = max_a;
-    row_in_window = ~a_more;
-    if (a_more & head_present & a_head_last) begin
-      row_in_window = 1'b1;
-      if (a_head_count > {1'b0, a_offset}) begin
-        stream_real = 5'(a_head_count - {1'b0, a_offset});
-        row_max = a_head_max;
-      end
-    end
-    row_in_window = row_in_window & (6'(real_a_number) + 6'(stream_real) <= 6'(W));
-  end
+  assign row_in_window = ~a_more | (a_head_valid & a_head_last & (a_head_count <= {1'b0, a_offset}));
 
   always_comb begin
-    for (int n = 0; n < W - 1; n++) begin
-      last_view_b[n] = view_b_real[n] & ~view_b_real[n + 1];
+    for (int k = 0; k < 16; k++) begin
+      view_b_top[k] = 1'b0;
+      view_b_span[k] = 1'b0;
+      for (int o = 0; o < 9; o++) begin
+        if (k == o + W - 1) begin
+          view_b_top[k] = view_b_top[k] | x_offset_select[o];
+        end
+        if (k >= o && k <= o + W - 1) begin
+          view_b_span[k] = view_b_span[k] | x_offset_select[o];
+        end
+      end
     end
-    last_view_b[W - 1] = view_b_real[W - 1];
+    for (int k = 0; k < 15; k++) begin
+      last_view_b[k] = view_b_span[k] & b_cat_real[k] & (view_b_top[k] | ~b_cat_real[k + 1]);
+    end
+    last_view_b[15] = view_b_span[15] & b_cat_real[15];
     row_below = 1'b0;
-    for (int n = 0; n < W; n++) begin
-      row_below = row_below | (last_view_b[n] & (row_max <= view_b_coord[n]));
+    for (int k = 0; k < 8; k++) begin
+      max_a_below[k] = (max_a <= x_coord[k]);
+      max_a_below[8 + k] = (max_a <= rd_coord[k]);
+    end
+    for (int k = 0; k < 16; k++) begin
+      row_below = row_below | (last_view_b[k] & max_a_below[k]);
     end
   end
 
@@ -573,9 +591,9 @@ module ssu_isect #(
     next_row_known = 1'b1;
     next_row_position = 2'd0;
     if (row_active & a_more) begin
-      if (head_present & a_head_last) begin
+      if (a_head_valid & a_head_last) begin
         next_row_position = 2'd1;
-      end else if (next_present & a_next_last) begin
+      end else if (a_next_valid & a_next_last) begin
         next_row_position = 2'd2;
       end else begin
         next_row_known = 1'b0;
@@ -594,7 +612,7 @@ module ssu_isect #(
       next_row_context = a_head_context;
       next_row_word = a_head_word;
     end else if (next_row_position == 2'd1) begin
-      next_row_valid = a_next_first & next_present;
+      next_row_valid = a_next_first & a_next_valid;
       next_row_context = a_next_context;
       next_row_word = a_next_word;
     end else begin
@@ -611,36 +629,41 @@ module ssu_isect #(
   logic                 start_pad;
   logic                 look_ok;
   logic                 look_next_ok;
+  logic                 start_now;
+  logic                 start_if_below;
   logic                 want_start;
   logic                 want_look;
+  logic [5:0]           start_address;
+  logic [5:0]           other_address;
 
   assign start_next_word = {1'b0, start_word} + 6'd1;
   assign start_next_ok = (start_next_word <= {1'b0, b_last_word[start_context]});
   assign start_pad = (start_word > b_last_word[start_context]);
   assign look_ok = (b_word <= {1'b0, row_last_word});
   assign look_next_ok = (b_word < {1'b0, row_last_word});
-  assign want_start = next_row_valid & ~load & (~row_active | close_now | predict_next);
+
+  // The comparison with the word returned in this cycle arrives last, so it joins the start
+  // request last and the address is one choice between the start word and everything else.
+  assign start_now = next_row_valid & ~load & (~row_active | close_now);
+  assign start_if_below = next_row_valid & ~load & compare & drop_b[W - 1] & row_in_window;
+  assign want_start = start_now | (start_if_below & row_below);
   assign want_look = row_active & ~drain & ~close_now & ~predict_next & (x_refill ? look_next_ok : look_ok);
 
-  always_comb begin
-    if (load) begin
-      b_read = start_next_ok;
-      b_read_address = {start_context, start_next_word[4:0]};
-    end else if (want_start) begin
-      b_read = 1'b1;
-      b_read_address = {next_row_context, next_row_word};
-    end else begin
-      b_read = want_look;
-      b_read_address = {row_context, b_word_next[4:0]};
-    end
-  end
+  // The read enable comes from early conditions only. A read that nobody asked for is harmless,
+  // because the returned word is used only under look_valid or start_valid.
+  assign b_read = row_active | start_valid | next_row_valid;
+
+  assign start_address = {next_row_context, next_row_word};
+  assign other_address = load ? {start_context, start_next_word[4:0]} : {row_context, b_word_next[4:0]};
+  assign b_read_address = want_start ? start_address : other_address;
 
   // pops of the beat FIFO
   logic                 pop_row;
   logic                 pop_second;
   logic                 pop_load;
 
-  assign pop_row = (compare & close & a_more) | (advance & a_more & a_consumed) | drain_pop;
+  // a compare that starts a drain may already drop the head beat, which the drain would drop anyway
+  assign pop_row = (compare & a_more & (close | a_consumed)) | drain_pop;
   assign pop_second = compare & close & a_more & ~a_head_last;
   assign pop_load = load & (W == 8);
   assign a_pop = {1'b0, pop_row} + {1'b0, pop_second} + {1'b0, pop_load};
@@ -666,32 +689,13 @@ module ssu_isect #(
     end
   end
 
+  // taken every cycle, used only in the cycle after a start request
   always_ff @(posedge clk) begin
-    if (want_start) begin
-      start_context <= next_row_context;
-      start_word <= next_row_word;
-    end
+    start_context <= next_row_context;
+    start_word <= next_row_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      row_context <= start_context;
-      row_last_word <= b_last_word[start_context];
-      a_more <= (W == 8) ? ~load_last : 1'b1;
-      a_offset <= 3'(W % 8);
-      x_offset <= 4'(W);
-      b_word <= start_next_word;
-      slot_pad <= ~start_next_ok;
-    end else if (compare) begin
-      a_more <= a_more & ~(a_consumed & a_head_last);
-      a_offset <= a_offset_next;
-      x_offset <= x_offset_next;
-      b_word <= b_word_next;
-      slot_pad <= x_refill ? ~look_next_ok : ~look_ok;
-    end
-  end
-
-  // windows
+  // windows and row state, loaded for a new row or stepped by a compare
   logic                 window_enable;
   logic                 window_clk;
 
@@ -726,10 +730,22 @@ module ssu_isect #(
       wb_base <= {start_word, 3'd0};
       max_a <= load_max_a;
       max_b <= load_max_b;
+      row_context <= start_context;
+      row_last_word <= b_last_word[start_context];
+      a_more <= (W == 8) ? ~load_last : 1'b1;
+      a_offset <= 3'(W % 8);
+      x_offset <= 4'(W);
+      b_word <= start_next_word;
+      slot_pad <= ~start_next_ok;
     end else begin
       wb_base <= wb_base + 8'(drop_b_number);
       max_a <= max_a_next;
       max_b <= max_b_next;
+      a_more <= a_more & ~(a_consumed & a_head_last);
+      a_offset <= a_offset_next;
+      x_offset <= x_offset_next;
+      b_word <= b_word_next;
+      slot_pad <= x_refill ? ~look_next_ok : ~look_ok;
     end
     for (int j = 0; j < 8; j++) begin
       if (load) begin

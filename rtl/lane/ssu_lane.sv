@@ -35,20 +35,18 @@ module ssu_lane #(
   input  logic         out_credit
 );
 
-  // scan chains are stitched after synthesis
-  logic                unused_scan;
-
-  assign unused_scan = ^scan_in;
+  // scan chains are stitched after synthesis, so scan_in stays open here
   assign scan_out = 4'd0;
 
   // input unit
   logic                lane_rst_n;
   logic [2:0]          a_count;
+  logic                a_head_valid;
+  logic                a_next_valid;
   logic [7:0][15:0]    a_head_coord;
   logic [7:0][15:0]    a_head_value;
   logic [7:0]          a_head_real;
   logic [3:0]          a_head_count;
-  logic [15:0]         a_head_max;
   logic                a_head_first;
   logic                a_head_last;
   logic                a_head_context;
@@ -101,11 +99,12 @@ module ssu_lane #(
     .out_credit       (out_credit),
     .lane_rst_n       (lane_rst_n),
     .a_count          (a_count),
+    .a_head_valid     (a_head_valid),
+    .a_next_valid     (a_next_valid),
     .a_head_coord     (a_head_coord),
     .a_head_value     (a_head_value),
     .a_head_real      (a_head_real),
     .a_head_count     (a_head_count),
-    .a_head_max       (a_head_max),
     .a_head_first     (a_head_first),
     .a_head_last      (a_head_last),
     .a_head_context   (a_head_context),
@@ -177,11 +176,12 @@ module ssu_lane #(
     .rst_n            (lane_rst_n),
     .scan_en          (scan_en),
     .a_count          (a_count),
+    .a_head_valid     (a_head_valid),
+    .a_next_valid     (a_next_valid),
     .a_head_coord     (a_head_coord),
     .a_head_value     (a_head_value),
     .a_head_real      (a_head_real),
     .a_head_count     (a_head_count),
-    .a_head_max       (a_head_max),
     .a_head_first     (a_head_first),
     .a_head_last      (a_head_last),
     .a_head_context   (a_head_context),

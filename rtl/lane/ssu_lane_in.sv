@@ -25,11 +25,12 @@ module ssu_lane_in (
 
   // beat FIFO towards the intersector
   output logic [2:0]          a_count,
+  output logic                a_head_valid,
+  output logic                a_next_valid,
   output logic [7:0][15:0]    a_head_coord,
   output logic [7:0][15:0]    a_head_value,
   output logic [7:0]          a_head_real,
   output logic [3:0]          a_head_count,
-  output logic [15:0]         a_head_max,
   output logic                a_head_first,
   output logic                a_head_last,
   output logic                a_head_context,
@@ -125,20 +126,17 @@ module ssu_lane_in (
   logic [7:0][15:0]    arrive_coord;
   logic [7:0]          arrive_real;
   logic [3:0]          arrive_count;
-  logic [15:0]         arrive_max;
 
   assign arrive_coord = beat_data_q[127:0];
 
   always_comb begin
     arrive_count = 4'd0;
-    arrive_max = 16'd0;
     for (int e = 0; e < 8; e++) begin
       arrive_real[e] = (arrive_coord[e] != 16'hFFFF);
     end
     for (int e = 0; e < 8; e++) begin
       if (arrive_real[e]) begin
         arrive_count = 4'(e + 1);
-        arrive_max = arrive_coord[e];
       end
     end
   end
@@ -155,11 +153,11 @@ module ssu_lane_in (
   logic [3:0][4:0]     entry_word;
   logic [3:0][7:0]     entry_real;
   logic [3:0][3:0]     entry_count;
-  logic [3:0][15:0]    entry_max;
 
   assign push = beat_valid_q & ~beat_kind_q;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic         entry_write;
     logic         entry_clk;
     logic [255:0] data_q;
     logic         first_q;
@@ -168,11 +166,12 @@ module ssu_lane_in (
     logic [4:0]   word_q;
     logic [7:0]   real_q;
     logic [3:0]   count_q;
-    logic [15:0]  max_q;
+
+    assign entry_write = push & (tail == e);
 
     ssu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & (tail == e)),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -185,7 +184,6 @@ module ssu_lane_in (
       word_q <= beat_word_q;
       real_q <= arrive_real;
       count_q <= arrive_count;
-      max_q <= arrive_max;
     end
 
     assign entry_data[e] = data_q;
@@ -195,7 +193,6 @@ module ssu_lane_in (
     assign entry_word[e] = word_q;
     assign entry_real[e] = real_q;
     assign entry_count[e] = count_q;
-    assign entry_max[e] = max_q;
   end
 
   // next pointer and count for each number of pops, so the late pop count only selects
@@ -214,10 +211,14 @@ module ssu_lane_in (
       tail <= 2'd0;
       head <= 2'd0;
       count <= 3'd0;
+      a_head_valid <= 1'b0;
+      a_next_valid <= 1'b0;
     end else begin
       tail <= tail + {1'b0, push};
       head <= head_after[a_pop];
       count <= count_after[a_pop];
+      a_head_valid <= (count_after[a_pop] != 3'd0);
+      a_next_valid <= (count_after[a_pop] > 3'd1);
     end
   end
 
@@ -238,45 +239,37 @@ module ssu_lane_in (
 
   // Copies of the small fields of the first three entries, kept in registers so that the
   // intersector's close prediction and start request do not go through the read pointer.
-  logic [3:0][35:0]    entry_small;
-  logic [35:0]         arrive_small;
-  logic [2:0][2:0][35:0] slot_after;
-  logic [2:0][35:0]    slot_next;
-  logic [35:0]         head_small;
+  logic [3:0][19:0]    entry_small;
+  logic [19:0]         arrive_small;
+  logic [2:0][2:0][19:0] slot_after;   // [slot][pops]
+  logic [2:0][19:0]    slot_next;
+  logic [19:0]         head_small;
   logic [15:0]         next_small;
   logic [6:0]          third_small;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      entry_small[e] = {entry_real[e], entry_first[e], entry_last[e], entry_context[e], entry_word[e], entry_count[e],
-                        entry_max[e]};
+      entry_small[e] = {entry_real[e], entry_first[e], entry_last[e], entry_context[e], entry_word[e], entry_count[e]};
     end
   end
 
-  assign arrive_small = {arrive_real, beat_first_q, beat_last_q, beat_context_q, beat_word_q, arrive_count, arrive_max};
+  assign arrive_small = {arrive_real, beat_first_q, beat_last_q, beat_context_q, beat_word_q, arrive_count};
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      for (int p = 0; p < 3; p++) begin
-        if (3'(p + k) == count) begin
-          slot_after[k][p] = arrive_small;
-        end else begin
-          slot_after[k][p] = entry_small[head + 2'(k + p)];
-        end
-      end
+  for (genvar p = 0; p < 3; p++) begin : g_slot
+    for (genvar k = 0; k < 3; k++) begin : g_pops
+      assign slot_after[p][k] = (3'(p + k) == count) ? arrive_small : entry_small[head + 2'(p + k)];
     end
-    for (int p = 0; p < 3; p++) begin
-      slot_next[p] = slot_after[a_pop][p];
-    end
+
+    assign slot_next[p] = slot_after[p][a_pop];
   end
 
   always_ff @(posedge clk) begin
     head_small <= slot_next[0];
-    next_small <= slot_next[1][35:20];
-    third_small <= {slot_next[2][27], slot_next[2][25:20]};
+    next_small <= slot_next[1][19:4];
+    third_small <= {slot_next[2][11], slot_next[2][9:4]};
   end
 
-  assign {a_head_real, a_head_first, a_head_last, a_head_context, a_head_word, a_head_count, a_head_max} = head_small;
+  assign {a_head_real, a_head_first, a_head_last, a_head_context, a_head_word, a_head_count} = head_small;
   assign {a_next_real, a_next_first, a_next_last, a_next_context, a_next_word} = next_small;
   assign {a_third_first, a_third_context, a_third_word} = third_small;
 
@@ -286,22 +279,20 @@ module ssu_lane_in (
   assign a_arrive_context = beat_context_q;
   assign a_arrive_word = beat_word_q;
 
-  // credit return, one pulse a cycle for every entry freed, counted from the pops of the last cycle
-  logic [1:0]          popped;
+  // Credit return, one pulse a cycle for every entry freed. A cycle that frees two entries sends
+  // the second pulse one cycle later.
   logic [2:0]          credit_owed;
-  logic [2:0]          credit_total;
+  logic                credit_pulse;
 
-  assign credit_total = credit_owed + {1'b0, popped};
+  assign credit_pulse = (credit_owed != 3'd0) | (a_pop != 2'd0);
 
   always_ff @(posedge clk) begin
     if (~lane_rst_n) begin
-      popped <= 2'd0;
       credit_owed <= 3'd0;
       beat_credit <= 1'b0;
     end else begin
-      popped <= a_pop;
-      credit_owed <= credit_total - {2'b00, (credit_total != 3'd0)};
-      beat_credit <= (credit_total != 3'd0);
+      credit_owed <= credit_owed + {1'b0, a_pop} - {2'b00, credit_pulse};
+      beat_credit <= credit_pulse;
     end
   end
 
