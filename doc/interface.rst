@@ -356,8 +356,9 @@ first ``WINDOW`` B entries of the B word where the row starts. That word is the 
 eight entries) whose first coordinate is at most the row's first coordinate, or word 0. Each
 further compare drops from both windows every entry that is not above the smaller of the two
 window maxima (pads take no part in a maximum) and refills them in order. A row closes in the
-compare that drops its last real entry, or in its first compare when it has no real entry, or
-when the B fiber has no real entry left.
+compare that drops its last real entry, or in its first compare when it has no real entry. Once
+the B fiber has no real entry left, the rest of the row is dropped one beat a compare, and the row
+closes in the compare that drops its last beat.
 
 The bound of 12 cycles therefore holds for every row whose first match lies in its first compare
 and for every row without nonzeros. A row that waits for earlier rows, for a fill, for credits or
@@ -370,9 +371,12 @@ With all four lanes in the mask and ``te_ready`` held high, the unit takes one b
 delivers four gathered rows a cycle when every A beat has eight real entries of which four match,
 and these conditions hold:
 
-* From the B word where its row starts up to its last coordinate, a one-beat row spans at most 32
-  B entries, and each later beat of a row spans at most 32 B entries beyond the last coordinate of
-  the beat before. At ``WINDOW`` 8 this is four compares a beat.
+* Every A beat takes at most four compares under the rule given in Latency. The unit is built with
+  ``WINDOW`` 4, so a beat of eight real entries takes at least two compares (one for each half), and
+  four compares always suffice when the beat's entries span at most eight B entries beyond the
+  row's previous position (for a row's first beat, beyond the first entry of its start word). For
+  example, the beat {10, 12, 14, 16, 30, 32, 34, 36} against the B entries {11, 12, 15, 16, 29,
+  32, 33, 36} takes two compares and gives four matches.
 * No row is longer than 32 beats. A longer row fills its lane's queue and the port then runs at
   about a quarter of the rate until the row has drained.
 * Each tile is gathered for at least 256 cycles plus the NoC latency, so that the fill of the next

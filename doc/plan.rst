@@ -17,15 +17,19 @@ The unit is built as two levels. ``ssu_lane`` is a hardened partition that is pl
 ==========  ==========================  ======================================  =========
 level       own cells (estimate)        SRAM macros                             instances
 ==========  ==========================  ======================================  =========
-ssu_lane    23,000 at ``WINDOW`` 8      1 ``fakeram7_64x256``,                  4
+ssu_lane    19,100 at ``WINDOW`` 4      1 ``fakeram7_64x256``,                  4
                                         4 ``fakeram_256x64``
-ssu_top     16,000                      4 ``fakeregfile_128x64``                1
+ssu_top     16,000 (planned)            4 ``fakeregfile_128x64``                1
 unit        about 108,000               24
 ==========  ==========================  ======================================  =========
 
 ``WINDOW`` sets the width of the intersector window and is the only sizing parameter. The
-specification allows 4 to 8, and we plan 8. The top instantiates the lane with no parameter
-override and takes the lane's default.
+specification allows 4 to 8. The plan started at 8, but the first synthesis of the lane gave
+34,653 cells at ``WINDOW`` 8, 26,539 at 6 and 19,086 at 4 (ORFS synthesis with the release kit,
+synthesis buffers included). With the top's own logic at about 24,000 cells and 15 to 20% added
+at placement, ``WINDOW`` 8 predicts about 175,000 placed cells for the unit and ``WINDOW`` 4 about
+113,000, so we build with ``WINDOW`` 4, the value nearest the specification's 108,000. The top
+instantiates the lane with no parameter override and takes the lane's default.
 
 The cell counts are taken as placed, without fill, tap or decap cells. Placement adds hold
 buffers on about 560 macro inputs in each lane, plus scan and repair buffers. A placed count
@@ -156,14 +160,14 @@ Lane units
 
 ``ssu_isect``
    The intersector. It holds an A window and a B window of ``WINDOW`` entries, each with
-   ``WINDOW`` entries of look-ahead (about 1,024 flops at 8). Each cycle it compares each A
+   ``WINDOW`` entries of look-ahead (512 flops at 4). Each cycle it compares each A
    coordinate with each B coordinate, then drops from both windows all entries that are not above
    the smaller of the two window maxima. Pads take no part in a maximum. The window with the
    smaller maximum is always consumed whole, and a window that is far behind is therefore
    skipped in one step.
 
 ``ssu_compact``
-   Writes up to ``WINDOW`` matches a cycle into the match FIFO (32 entries at ``WINDOW`` 8). An
+   Writes up to ``WINDOW`` matches a cycle into the match FIFO (4 times ``WINDOW``, 16 entries at 4). An
    entry holds the B index, the A value, the B scale, the context and the flags last and empty.
    The intersector stops when the free entries, less the matches still in the match-vector
    register, are fewer than ``WINDOW``.
@@ -288,9 +292,13 @@ Throughput
 The gather sets the rate. Each of the four lanes reads one dense row a cycle, which gives four
 rows a cycle for the unit. When four of an A beat's eight entries match, a beat gives four rows,
 so a lane needs one A beat every four cycles and the four queues together take one beat a cycle,
-the port's full rate. The intersector then has four compares for each beat. At ``WINDOW`` 8 that
-covers a beat that spans at most 32 B entries, which is the condition that the interface
-specification states with the target (Throughput).
+the port's full rate. The intersector then has four compares for each beat. At ``WINDOW`` 4 a beat of eight entries
+takes at least two compares, one for each half, and four compares cover a beat that spans at
+most eight B entries beyond the row's previous position. Every compare drops at least one whole
+window, so of four compares two can empty the A window and two the B window. This is the
+condition that the interface specification states with the target (Throughput). It is tighter
+than at ``WINDOW`` 8, which covered 32 B entries a beat, and it is the price of the smaller
+lane.
 
 A row enters its lane's queue at one beat a cycle and leaves at one beat every four cycles.
 When n beats of a row have arrived, about three quarters of them are still waiting, and a
@@ -484,8 +492,7 @@ Known risks
 -----------
 
 1. The intersector advance must close in one cycle. It holds the 16-bit compares across the
-   window, the choice of advance and the window shift, which loads about 1,024 flops. ``WINDOW``
-   can fall to 4 if it does not close.
+   window, the choice of advance and the window shift, which loads 512 flops at ``WINDOW`` 4.
 2. The latency is 12 of 12 cycles, and no register can be added on the path. The output queue's
    bypass, the rebanked dense read and the trunk's start-word lookup must each fit in their
    cycle.
