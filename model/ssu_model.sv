@@ -100,9 +100,9 @@ package ssu_model_pkg;
     return (b_length + WORD_ENTRIES - 1) / WORD_ENTRIES;
   endfunction
 
-  // Intersector window. The row starts at the last B word whose first coordinate is at most the row's first
-  // coordinate. Each compare drops every entry not above the smaller window maximum from both
-  // windows and refills them in order. Pads take no part, so they are left out of the queues.
+  // Intersector window. The row starts at the last B word whose first coordinate is at most the
+  // row's first coordinate. Each compare drops every entry not above the smaller window maximum from
+  // both windows and refills them in order. Pads take no part, so they are left out of the queues.
   function automatic int start_word(coord_queue_t b_coord, logic [15:0] first);
     int word;
     word = 0;
@@ -112,23 +112,36 @@ package ssu_model_pkg;
     return word;
   endfunction
 
+  // A compare is charged to the beat of the oldest A entry still in the window. Real entries fill
+  // the beats in order, so entry n lies in beat n / 8.
   function automatic void window_walk(int window, coord_queue_t b_coord, coord_queue_t a_coord,
-                                      output int match_compare, output int close_compare);
+                                      output int match_compare, output int close_compare,
+                                      output int beat_compares[$], output int full_compares);
     logic [15:0] a_window[$];
     logic [15:0] b_window[$];
     logic [15:0] limit;
     int a_next;
     int b_next;
+    int beats;
     int compare;
 
+    beats = (a_coord.size() + WORD_ENTRIES - 1) / WORD_ENTRIES;
+    if (beats == 0) beats = 1;
+    beat_compares.delete();
+    for (int b = 0; b < beats; b++) beat_compares.push_back(0);
     match_compare = 0;
     close_compare = 1;
-    if (a_coord.size() == 0 || b_coord.size() == 0) return;
+    full_compares = 0;
+    if (a_coord.size() == 0) begin
+      beat_compares[0] = 1;
+      return;
+    end
 
     a_next = 0;
-    b_next = WORD_ENTRIES * start_word(b_coord, a_coord[0]);
+    b_next = b_coord.size() > 0 ? WORD_ENTRIES * start_word(b_coord, a_coord[0]) : 0;
     compare = 0;
-    forever begin
+    while (b_next < b_coord.size() || b_window.size() > 0) begin
+      int found;
       while (a_window.size() < window && a_next < a_coord.size()) begin
         a_window.push_back(a_coord[a_next]);
         a_next++;
@@ -138,22 +151,32 @@ package ssu_model_pkg;
         b_next++;
       end
       compare++;
+      beat_compares[(a_next - a_window.size()) / WORD_ENTRIES]++;
 
-      if (match_compare == 0) begin
-        foreach (a_window[i]) begin
-          foreach (b_window[j]) begin
-            if (a_window[i] == b_window[j]) match_compare = compare;
-          end
+      found = 0;
+      foreach (a_window[i]) begin
+        foreach (b_window[j]) begin
+          if (a_window[i] == b_window[j]) found++;
         end
       end
+      if (found > 0 && match_compare == 0) match_compare = compare;
+      if (found == window) full_compares++;
 
       limit = a_window[a_window.size() - 1] < b_window[b_window.size() - 1]
             ? a_window[a_window.size() - 1] : b_window[b_window.size() - 1];
       while (a_window.size() > 0 && a_window[0] <= limit) void'(a_window.pop_front());
       while (b_window.size() > 0 && b_window[0] <= limit) void'(b_window.pop_front());
 
-      if (a_window.size() == 0 && a_next == a_coord.size()) break;
-      if (b_window.size() == 0 && b_next == b_coord.size()) break;
+      if (a_window.size() == 0 && a_next == a_coord.size()) begin
+        close_compare = compare;
+        return;
+      end
+    end
+
+    // B used up: the rest of the row goes one beat a compare
+    for (int b = (a_next - a_window.size()) / WORD_ENTRIES; b < beats; b++) begin
+      compare++;
+      beat_compares[b]++;
     end
     close_compare = compare;
   endfunction
@@ -234,6 +257,8 @@ package ssu_model_pkg;
     match_t  match_list[$];
     int      first_match_compare;
     int      closing_compare;
+    int      beat_compares[$];
+    int      full_compares;
 
     // measured by the bench
     int      port_cycle;
@@ -249,7 +274,7 @@ package ssu_model_pkg;
     endfunction
   endclass
 
-  class ssu_model #(int WINDOW = 8);
+  class ssu_model #(int WINDOW = 4);
     ssu_tile tiles[$];
     ssu_tile fills[$];
     ssu_row  lane_rows[LANES][$];
@@ -381,7 +406,8 @@ package ssu_model_pkg;
         end
       end
 
-      window_walk(WINDOW, tile.b_coord, a_coord, row.first_match_compare, row.closing_compare);
+      window_walk(WINDOW, tile.b_coord, a_coord, row.first_match_compare, row.closing_compare,
+                  row.beat_compares, row.full_compares);
 
       // steering
       row.lane = tile.next_lane;

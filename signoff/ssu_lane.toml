@@ -18,6 +18,11 @@ model = ["model/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
 
+# used only by the top's bench, in which the lane is tested where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -50,6 +50,7 @@ package ssu_tb_pkg;
     logic [15:0]  b_scale[$];
     bit           in_b[int];
     entry_queue_t rows[$];
+    int           event_compares[$];
     fiber_item    row_items[$];
     ssu_tile      tile;
 
@@ -126,6 +127,12 @@ module ssu_tb;
   localparam real NOC_START_NS = 0.37;
   localparam int RESET_CYCLES = 16;
   localparam int STALL_LIMIT = 4000;
+
+  // Intersector window of the design. At full rate an A beat may take four compares, which a span
+  // of eight B entries always allows.
+  localparam int WINDOW = 4;
+  localparam int BEAT_COMPARES = 4;
+  localparam int FULL_RATE_SPAN = 8;
 
   // The core reset reaches the NoC side through its synchronizer, so a burst raised within this
   // time after the reset edge still counts as raised before it.
@@ -218,7 +225,7 @@ module ssu_tb;
 
   int cycle = 0;
 
-  ssu_model #(8) model;
+  ssu_model #(WINDOW) model;
   random_source  stim;
   random_source  port_random;
   random_source  ready_random;
@@ -829,8 +836,9 @@ module ssu_tb;
   endfunction
 
   // A row built to the throughput condition: every beat has eight real entries of which four
-  // match, the first beat spans at most 32 B entries from its start word and every later beat
-  // at most 32 beyond the beat before. The model's compare count confirms four compares a beat.
+  // match, and spans at most max_span B entries beyond the row's previous position (the first
+  // entry of its start word for the first beat). A row is kept only when the model charges no
+  // beat more than four compares, because a short span alone does not promise that.
   function automatic bit build_throughput_row(tile_plan plan, int beats, int max_span, output entry_queue_t row);
     int span_limit;
     span_limit = max_span;
@@ -844,6 +852,9 @@ module ssu_tb;
       bit  usable;
       int  match_compare;
       int  close_compare;
+      int  beat_compares[$];
+      int  full_compares;
+      int  most;
       row.delete();
       usable = 1'b1;
       word = stim.range(0, (plan.b_length - span_limit * beats) / WORD_ENTRIES);
@@ -877,8 +888,11 @@ module ssu_tb;
         end
       end
       if (usable) begin
-        window_walk(8, plan.b_coord, row_coords(row), match_compare, close_compare);
-        if (close_compare <= 4 * beats) return 1'b1;
+        window_walk(WINDOW, plan.b_coord, row_coords(row), match_compare, close_compare, beat_compares,
+                    full_compares);
+        most = 0;
+        foreach (beat_compares[b]) if (beat_compares[b] > most) most = beat_compares[b];
+        if (most <= BEAT_COMPARES) return 1'b1;
       end
     end
     return 1'b0;
@@ -923,6 +937,12 @@ module ssu_tb;
     coords.sort();
     foreach (coords[i]) row.push_back('{coord: 16'(coords[i]), value: nonzero_value()});
     return row;
+  endfunction
+
+  // Directed row with the compare of its first event worked out by hand
+  function automatic void timed_row(tile_plan plan, entry_queue_t row, int event_compare);
+    plan.rows.push_back(row);
+    plan.event_compares.push_back(event_compare);
   endfunction
 
   function automatic entry_queue_t full_match_row(tile_plan plan, int first_index, int count);
@@ -1040,7 +1060,9 @@ module ssu_tb;
         2: plan.rows.push_back(random_row(plan, stim.range(65, 160), stim.range(20, 90), 4));
         3, 4, 5: begin
           entry_queue_t row;
-          if (!build_throughput_row(plan, stim.range(1, 3), 32, row)) row = random_row(plan, stim.range(1, 8), 50, 3);
+          if (!build_throughput_row(plan, stim.range(1, 3), FULL_RATE_SPAN, row)) begin
+            row = random_row(plan, stim.range(1, 8), 50, 3);
+          end
           plan.rows.push_back(row);
         end
         default: plan.rows.push_back(random_row(plan, stim.range(1, 28), stim.range(0, 100), 2 + step));
@@ -1140,6 +1162,31 @@ module ssu_tb;
     return found;
   endfunction
 
+  // A beats of a tile's rows by the compares that the model charges them
+  function automatic void count_beat_compares(tile_plan plan, ref int beats_by_compares[int], ref int most);
+    foreach (plan.row_items[r]) begin
+      ssu_row row;
+      row = plan.row_items[r].row;
+      foreach (row.beat_compares[b]) begin
+        int compares;
+        compares = row.beat_compares[b];
+        if (beats_by_compares.exists(compares)) beats_by_compares[compares]++;
+        else beats_by_compares[compares] = 1;
+        if (compares > most) most = compares;
+      end
+    end
+  endfunction
+
+  function automatic void report_beat_compares(string run, tile_plan plans[$]);
+    int beats_by_compares[int];
+    int most;
+    most = 0;
+    foreach (plans[n]) count_beat_compares(plans[n], beats_by_compares, most);
+    foreach (beats_by_compares[c]) $display("%s: %0d A beats take %0d compares", run, beats_by_compares[c], c);
+    $display("%s: at most %0d compares per A beat", run, most);
+    if (most > BEAT_COMPARES) fail($sformatf("%s: an A beat takes %0d compares", run, most));
+  endfunction
+
   function automatic int count_between(int log[$], int first, int last);
     int count;
     count = 0;
@@ -1163,7 +1210,9 @@ module ssu_tb;
     latency_min = 10;
     latency_max = 14;
 
-    // Rows come in groups of four of one length, so every lane gets the same work.
+    // Rows come in groups of four of one length, so every lane gets the same work. Spans of up to
+    // 12 B entries give some beats that take exactly four compares, and the model keeps every beat
+    // within four.
     for (int n = 0; n < 5; n++) begin
       tile_plan plan;
       int       queued;
@@ -1178,13 +1227,14 @@ module ssu_tb;
           3, 4, 5, 6, 7, 8: length = 2;
           default: length = 1;
         endcase
-        for (int l = 0; l < LANES; l++) plan.rows.push_back(throughput_row(plan, length, 32));
+        for (int l = 0; l < LANES; l++) plan.rows.push_back(throughput_row(plan, length, FULL_RATE_SPAN + 4));
         queued += LANES * length;
       end
       plans.push_back(plan);
     end
     queue_tiles(plans);
     wait_idle();
+    report_beat_compares("workload", plans);
 
     for (int n = 0; n + 1 < plans.size(); n++) begin
       int_queue_t this_tile;
@@ -1241,56 +1291,65 @@ module ssu_tb;
     latency_min = 10;
     latency_max = 10;
 
-    // B holds the even coordinates 0 to 510, so word w starts at 16w.
+    // B holds the even coordinates 0 to 510, so word w starts at 16w and a window of four B
+    // entries covers eight coordinates.
     plan = new_plan(40'h00_0200_0000, 4'hF, 1'b0);
     for (int i = 0; i < 256; i++) even.push_back(2 * i);
     listed_b(plan, even);
-    plan.rows.push_back(listed_row('{2, 3}));
-    plan.rows.push_back(listed_row('{4, 401}));
-    plan.rows.push_back(listed_row('{2, 5, 7}));
-    plan.rows.push_back(listed_row('{0, 2, 4, 6, 8, 10, 12, 14}));
-    plan.rows.push_back(listed_row('{300, 302}));
-    plan.rows.push_back(listed_row('{500}));
-    plan.rows.push_back(listed_row('{100, 102, 104, 106, 108, 110, 112, 114}));
-    plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 340}));
-    plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 315, 320, 321}));
-    plan.rows.push_back(listed_row('{17, 19, 33}));
-    plan.rows.push_back(listed_row('{1, 3, 5}));
-    plan.rows.push_back(listed_row('{1, 101}));
-    plan.rows.push_back(listed_row('{600}));
-    plan.rows.push_back(empty_row());
-    plan.rows.push_back(listed_row('{201, 203, 205, 207, 209, 211, 213, 215, 217, 219, 221, 223, 225, 227, 229, 231, 240}));
-    plan.rows.push_back(listed_row('{6}));
+    timed_row(plan, listed_row('{2, 3}), 1);
+    timed_row(plan, listed_row('{4, 401}), 1);
+    timed_row(plan, listed_row('{2, 5, 7}), 1);
+    timed_row(plan, listed_row('{0, 2, 4, 6, 8, 10, 12, 14}), 1);
+    timed_row(plan, listed_row('{300, 302}), 2);
+    timed_row(plan, listed_row('{500}), 1);
+    timed_row(plan, listed_row('{100, 102, 104, 106, 108, 110, 112, 114}), 1);
+    timed_row(plan, listed_row('{301, 303, 305, 307, 309, 311, 313, 340}), 7);
+    timed_row(plan, listed_row('{301, 303, 305, 307, 309, 311, 313, 315, 320, 321}), 5);
+    timed_row(plan, listed_row('{17, 19, 33}), 3);
+    timed_row(plan, listed_row('{1, 3, 5}), 1);
+    timed_row(plan, listed_row('{1, 101}), 13);
+    timed_row(plan, listed_row('{600}), 3);
+    timed_row(plan, empty_row(), 1);
+    timed_row(plan, listed_row('{201, 203, 205, 207, 209, 211, 213, 215, 217, 219, 221, 223, 225, 227, 229, 231, 240}), 7);
+    timed_row(plan, listed_row('{6}), 1);
     plans.push_back(plan);
 
     plan = new_plan(40'h00_0200_4000, 4'b0100, 1'b1);
     listed_b(plan, '{10, 20, 30, 40, 50});
-    plan.rows.push_back(listed_row('{10}));
-    plan.rows.push_back(listed_row('{20}));
-    plan.rows.push_back(listed_row('{5}));
-    plan.rows.push_back(listed_row('{50, 60}));
-    plan.rows.push_back(listed_row('{60}));
-    plan.rows.push_back(empty_row());
-    plan.rows.push_back(listed_row('{15, 25, 35}));
+    timed_row(plan, listed_row('{10}), 1);
+    timed_row(plan, listed_row('{20}), 1);
+    timed_row(plan, listed_row('{5}), 1);
+    timed_row(plan, listed_row('{50, 60}), 2);
+    timed_row(plan, listed_row('{60}), 3);
+    timed_row(plan, empty_row(), 1);
+    timed_row(plan, listed_row('{15, 25, 35}), 1);
     plans.push_back(plan);
 
     plan = new_plan(40'hF0_0000_0FE0, 4'b1001, 1'b0);
     listed_b(plan, '{0});
-    plan.rows.push_back(listed_row('{0}));
-    plan.rows.push_back(listed_row('{0}));
-    plan.rows.push_back(listed_row('{65534}));
-    plan.rows.push_back(listed_row('{0, 65534}));
-    plan.rows.push_back(empty_row());
+    timed_row(plan, listed_row('{0}), 1);
+    timed_row(plan, listed_row('{0}), 1);
+    timed_row(plan, listed_row('{65534}), 2);
+    timed_row(plan, listed_row('{0, 65534}), 1);
+    timed_row(plan, empty_row(), 1);
     plans.push_back(plan);
 
+    // B steps of 200 to 250, so a coordinate one above a B entry never matches
     plan = new_plan(40'h00_0300_0000, 4'b1110, 1'b1);
     spread_b(plan, 256, 0, 200, 250);
-    plan.rows.push_back(listed_row('{int'(plan.b_coord[0])}));
-    plan.rows.push_back(listed_row('{int'(plan.b_coord[255])}));
-    plan.rows.push_back(listed_row('{int'(plan.b_coord[200]), int'(plan.b_coord[201])}));
-    plan.rows.push_back(listed_row('{int'(plan.b_coord[130]) + 1, int'(plan.b_coord[131]) + 1}));
-    plan.rows.push_back(listed_row('{65534}));
-    plan.rows.push_back(listed_row('{int'(plan.b_coord[64]), int'(plan.b_coord[100])}));
+    timed_row(plan, listed_row('{int'(plan.b_coord[0])}), 1);
+    timed_row(plan, listed_row('{int'(plan.b_coord[255])}), 2);
+    timed_row(plan, listed_row('{int'(plan.b_coord[200]), int'(plan.b_coord[201])}), 1);
+    timed_row(plan, listed_row('{int'(plan.b_coord[130]) + 1, int'(plan.b_coord[131]) + 1}), 2);
+    timed_row(plan, listed_row('{65534}), 3);
+    timed_row(plan, listed_row('{int'(plan.b_coord[64]), int'(plan.b_coord[100])}), 1);
+    plans.push_back(plan);
+
+    // Worked beat of the throughput condition, two compares and four matches
+    plan = new_plan(40'h00_0300_4000, 4'b0001, 1'b0);
+    listed_b(plan, '{11, 12, 15, 16, 29, 32, 33, 36});
+    timed_row(plan, listed_row('{12}), 1);
+    timed_row(plan, listed_row('{10, 12, 14, 16, 30, 32, 34, 36}), 1);
     plans.push_back(plan);
 
     // One row at a time into an idle unit. The first row of each tile waits for its fill and is
@@ -1304,8 +1363,12 @@ module ssu_tb;
         item = queue_row(plans[n], r);
         wait_row(item);
         wait_cycles(40);
-        if (r == 0) continue;
         row = item.row;
+        if (row.event_compare() != plans[n].event_compares[r]) begin
+          fail($sformatf("tile %0d row %0d: the model puts the first event in compare %0d, worked out as %0d", n, r,
+                         row.event_compare(), plans[n].event_compares[r]));
+        end
+        if (r == 0) continue;
         measured = row.first_transfer_cycle - row.port_cycle;
         $display("latency: tile %0d row %0d on lane %0d, %0d entries, first event in compare %0d: %0d cycles, model %0d",
                  n, r, row.lane, row.entries.size(), row.event_compare(), measured, row.idle_latency());
@@ -1319,6 +1382,9 @@ module ssu_tb;
       end
     end
     if (mismatches > 0) fail($sformatf("%0d rows differ from the model's latency", mismatches));
+    if (plans[4].row_items[1].row.closing_compare != 2 || plans[4].row_items[1].row.match_list.size() != 4) begin
+      fail("the model does not take the worked beat in two compares with four matches");
+    end
 
     // The bound of 12 cycles covers rows whose first event lies in their first compare, so the
     // figure is taken over those. Later compares are timed against the model above.
@@ -1349,6 +1415,18 @@ module ssu_tb;
     finish_run();
   endtask
 
+  // The match FIFO takes 16 entries, so five compares of WINDOW matches each overrun it unless the
+  // stop rule holds the intersector.
+  function automatic void expect_full_compares(fiber_item item);
+    ssu_row row;
+    row = item.row;
+    $display("limits: row %0d on lane %0d, %0d matches, %0d compares that match in every place", row.number,
+             row.lane, row.match_list.size(), row.full_compares);
+    if (row.full_compares < 5) begin
+      fail($sformatf("row %0d has only %0d full-match compares", row.number, row.full_compares));
+    end
+  endfunction
+
   task automatic run_limits();
     tile_plan plan;
     tile_plan plans[$];
@@ -1369,6 +1447,7 @@ module ssu_tb;
     plans.push_back(plan);
     queue_tiles(plans);
     while (plan.row_items[0].beat_cycles.size() < 6) @(posedge clk);
+    expect_full_compares(plan.row_items[0]);
     rows_before = rows_done;
     wait_cycles(400);
     if (rows_done != rows_before) fail("a row went out while te_ready was low");
@@ -1388,6 +1467,7 @@ module ssu_tb;
     ready_force_low = 4'hF;
     queue_tiles(plans);
     while (plan.row_items[3].beat_cycles.size() < 1) @(posedge clk);
+    for (int r = 0; r < LANES; r++) expect_full_compares(plan.row_items[r]);
     wait_cycles(300);
     ready_force_low = 4'd0;
     wait_idle();
@@ -1424,7 +1504,7 @@ module ssu_tb;
     plan = new_plan(40'h00_0400_A000, 4'hF, 1'b1);
     spread_b(plan, 256, 0, 1, 12);
     for (int r = 0; r < 40; r++) begin
-      if (r % 3 == 0) plan.rows.push_back(throughput_row(plan, stim.range(1, 4), 32));
+      if (r % 3 == 0) plan.rows.push_back(throughput_row(plan, stim.range(1, 4), FULL_RATE_SPAN));
       else plan.rows.push_back(random_row(plan, stim.range(1, 128), stim.range(0, 100), 12));
     end
     plans.push_back(plan);
@@ -1574,7 +1654,7 @@ module ssu_tb;
       int       rows_before;
       plan = new_plan(fresh_base() + 40'(32 * stim.range(0, 127)), 4'hF, 1'(it % 2));
       spread_b(plan, 256, stim.range(0, 100), 1, 5);
-      for (int r = 0; r < 60; r++) plan.rows.push_back(throughput_row(plan, stim.range(1, 2), 32));
+      for (int r = 0; r < 60; r++) plan.rows.push_back(throughput_row(plan, stim.range(1, 2), FULL_RATE_SPAN));
       if (it % 2 == 0) add_error(plan.tile_base, 2'd2, 1'b1);
       plans.push_back(plan);
       queue_tiles(plans);
@@ -1672,7 +1752,7 @@ module ssu_tb;
   task automatic run_long_rows();
     tile_plan   plans[$];
     tile_plan   plan;
-    int_queue_t window;
+    tile_plan   long_tile[$];
     int         first;
     int         last;
     int         beats;
@@ -1684,11 +1764,11 @@ module ssu_tb;
 
     plan = new_plan(40'h00_0500_0000, 4'hF, 1'b0);
     spread_b(plan, 256, 0, 2, 5);
-    for (int r = 0; r < 400; r++) plan.rows.push_back(throughput_row(plan, 1, 32));
+    for (int r = 0; r < 400; r++) plan.rows.push_back(throughput_row(plan, 1, FULL_RATE_SPAN));
     plans.push_back(plan);
     plan = new_plan(40'h00_0500_2000, 4'hF, 1'b1);
     spread_b(plan, 256, 0, 3, 5);
-    for (int r = 0; r < 16; r++) plan.rows.push_back(throughput_row(plan, 32, 8));
+    for (int r = 0; r < 16; r++) plan.rows.push_back(throughput_row(plan, 32, FULL_RATE_SPAN));
     plans.push_back(plan);
     plan = new_plan(40'h00_0500_4000, 4'hF, 1'b0);
     spread_b(plan, 256, 0, 3, 5);
@@ -1696,10 +1776,12 @@ module ssu_tb;
     plans.push_back(plan);
     plan = new_plan(40'h00_0500_6000, 4'hF, 1'b1);
     spread_b(plan, 64, 0, 2, 5);
-    for (int r = 0; r < 16; r++) plan.rows.push_back(throughput_row(plan, 1, 32));
+    for (int r = 0; r < 16; r++) plan.rows.push_back(throughput_row(plan, 1, FULL_RATE_SPAN));
     plans.push_back(plan);
     queue_tiles(plans);
     wait_idle();
+    long_tile.push_back(plans[1]);
+    report_beat_compares("long rows of 32 beats", long_tile);
 
     // Rows 2 to 13 of the 32-beat tile, and rows 2 to 7 of the 64-beat tile
     first = plans[1].row_items[2].beat_cycles[0];
