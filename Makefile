@@ -133,3 +133,18 @@ check-256x128-bad:
 	fi
 
 -include flow/top.mk
+
+# Landing checks
+.PHONY: ci bench check-floorplan-lane-bad
+ci:
+	bash scripts/ci.sh
+
+bench:
+	signoff run signoff/ssu_top.toml --only lock,design,bench -j 4 --out build/signoff/bench_top
+
+check-floorplan-lane-bad: $(LANE)/5_place.odb
+	@if $(CHECK_FLOORPLAN) --level lane --odb $< --utilization 0.53 --max-layer M7; then \
+	  echo "check-floorplan-lane-bad: the check passed the lane with signals allowed on M7"; exit 1; \
+	else \
+	  echo "check-floorplan-lane-bad: the check failed the lane with signals allowed on M7, as it must"; \
+	fi

@@ -1,0 +1,62 @@
+# ssu_top scan shift mode (times in ps, loads in fF)
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name noc_clk -period 10000 [get_ports noc_clk]
+set_clock_uncertainty -setup 35 [get_clocks noc_clk]
+set_clock_uncertainty -hold 8 [get_clocks noc_clk]
+
+# mode
+# Shift mode holds scan_en high, so every scan flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging register files come with a typical view only, so they take 10% each way instead of a corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port delays count from the mean clock arrival at the registers. Before the tree is built, at_mean_arrival gives the bare clock.
+source /opt/signoff/sdc.tcl
+
+# core clock ports
+# Chains 0 to 18 shift on clk and chain 19 on noc_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set outside [at_mean_arrival clk]
+set core_inputs [get_ports [concat {fib_valid fib_kind* fib_last fib_data* te_ready* rst_n scan_en} $core_scan_in]]
+set core_outputs [get_ports [concat {fib_ready te_valid* te_last* te_err* te_data*} $core_scan_out]]
+set_input_delay {*}$outside -max 2000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 2000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# NoC clock ports
+set outside [at_mean_arrival noc_clk]
+set noc_inputs [get_ports {m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid noc_rst_n scan_in[19]}]
+set noc_outputs [get_ports {m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_arvalid m_axi_rready scan_out[19]}]
+set_input_delay {*}$outside -max 2000 $noc_inputs
+set_input_delay {*}$outside -min 0 $noc_inputs
+set_output_delay {*}$outside -max 2000 $noc_outputs
+set_output_delay {*}$outside -min 0 $noc_outputs
+
+# crossings between clk and noc_clk
+# The functional data inputs of the scan flops stay timed in shift, so the crossing paths do too. They
+# belong to the crossing FIFO, the fill handshake or a passed reset, and keep the functional bound.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks noc_clk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks noc_clk] -to [get_clocks clk] 1000
+set_false_path -hold -from [get_clocks clk] -to [get_clocks noc_clk]
+set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks clk]

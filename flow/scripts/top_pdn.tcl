@@ -1,0 +1,99 @@
+# Top power grid: lane-style rails and straps up to M6, M7 to reach the lanes, M8 and M9 over the whole die
+set top_dir $::env(TOP_DIR)
+read_db $top_dir/3_pins.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# The band uses the lane's own rails and M5 and M6 straps. M7 straps cross the whole die, so
+# they meet both the band's M6 straps and the lanes' M6 supply pins, and carry them up to M8.
+# V6 cuts at the default pitch break the deck's spacing, and V8 cuts the wire check, hence the
+# cut pitches.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ssu_lane -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+
+# Register files
+# Their supply pins are M4 bars across the whole macro, and the band's M5 straps pass over them.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+
+# Every macro supply pin reaches the grid
+# A via from M4 (register files) or M6 (lanes) inside the macro's outline counts as a connection.
+set unconnected {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set pin_layer [expr {[$master getName] eq "ssu_lane" ? "M6" : "M4"}]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set vias 0
+    if {$net ne "NULL"} {
+      foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+          if {![$shape isVia]} {
+            continue
+          }
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq $pin_layer && [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
+              && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+            incr vias
+          }
+        }
+      }
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin_vias($name) [list $vias $pin_layer]
+    if {$vias == 0} {
+      lappend unconnected $name
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "top_pdn: supply pins not on the grid: $unconnected"
+}
+
+# Each net from the M9 pins down to the rails
+# The platform gives M8 and M9 no resistance, which stops the grid check, so they take the
+# extraction rules' values here.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# Figures
+foreach name [lsort [array names pin_vias]] {
+  lassign $pin_vias($name) vias layer
+  puts [format "top_pdn: %-44s %5d vias on %s" $name $vias $layer]
+}
+
+write_db $top_dir/4_pdn.odb
