@@ -66,15 +66,10 @@ set_input_delay {*}$outside -max 700 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports
-# Scan data moves only while scan_en is high, so no functional path starts or ends at a scan port.
-# The ports still keep their shift delays, because a port without one counts as unconstrained in
-# this mode, and the false paths then take them out of functional timing. The views for the top
-# are written without the false paths, so that they keep the scan arcs for the top's shift mode.
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
+# With scan_en low a scan port carries no functional data, but the scan input of a chain's first
+# flop is still a timing endpoint and the last flop still drives scan_out. A false path would leave
+# that endpoint unconstrained, so the ports are timed like any other, with half the cycle outside.
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-if {![info exists ::writing_timing_model]} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
-}

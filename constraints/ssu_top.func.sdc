@@ -64,10 +64,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks noc_clk]
 set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks clk]
 
 # scan ports
-# Scan data moves only while scan_en is high, so no functional path starts or ends at a scan port.
-# The ports still keep their shift delays, because a port without one counts as unconstrained in
-# this mode, and the false paths then take them out of functional timing. Chain 19 shifts on
-# noc_clk, the rest on clk.
+# With scan_en low a scan port carries no functional data, but the scan input of a chain's first
+# flop is still a timing endpoint and the last flop still drives scan_out. A false path would leave
+# that endpoint unconstrained, so the ports are timed like any other, with half the cycle outside.
+# Chain 19 shifts on noc_clk, the rest on clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -75,14 +75,13 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 500 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$outside -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max 500 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set outside [at_mean_arrival noc_clk]
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[19]}]
+set_input_delay {*}$outside -max 600 [get_ports {scan_in[19]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[19]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+

@@ -10,6 +10,36 @@ sdc = ["constraints/ssu_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ssu_lane.shift.sdc"]
 
+# Port budgets at the lane's edge, the lane's share of the top's register-to-register paths
+# (derived in the lane's functional constraints)
+[[timing.port]]
+name = ["beat_*", "fill_*", "ctx_*", "out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["model/macros/fakeram7_64x256.sv"]

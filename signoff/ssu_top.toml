@@ -10,6 +10,13 @@ sdc = ["constraints/ssu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ssu_top.shift.sdc"]
 
+# scan ports in functional mode, timed like the others (the specification gives them no budget)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
@@ -21,6 +28,10 @@ model = ["model/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
+
+# the hardened lane, placed four times; its views come from its own level
+[[macro]]
+name = "ssu_lane"
 
 [[inserted]]
 hold = { scan_en = 0 }
