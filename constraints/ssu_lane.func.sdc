@@ -36,7 +36,8 @@ source /opt/signoff/sdc.tcl
 # repeaters (0.5 ps/um, 115 ps) and the four-way fanout (50 ps) make about 225 ps, so the top gets
 # 600 ps and the lane keeps 370 ps.
 # The reset leaves the top's reset register by the west pins and fans out over the whole band, up
-# to 450 um to lane 3. The top gets 700 ps and the lane's own reset register 270 ps.
+# to 450 um to lane 3. The top gets 800 ps, and the lane's own reset register, which stands at the
+# pin, keeps 170 ps.
 # The tensor-engine registers stand under interleaved pins, so lane 0 reaches the east end of the
 # edge and lane 3 the west end, about 500 um (250 ps) of wire and a merge into the queue. The top
 # gets 650 ps of each output and the lane keeps 320 ps from its registers to the pins.
@@ -62,7 +63,7 @@ set_input_delay {*}$outside -max 600 [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # reset from the top's reset register
-set_input_delay {*}$outside -max 700 [get_ports rst_n]
+set_input_delay {*}$outside -max 800 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan ports

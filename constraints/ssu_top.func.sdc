@@ -66,8 +66,9 @@ set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks clk]
 # scan ports
 # With scan_en low a scan port carries no functional data, but the scan input of a chain's first
 # flop is still a timing endpoint and the last flop still drives scan_out. A false path would leave
-# that endpoint unconstrained, so the ports are timed like any other, with half the cycle outside.
-# Chain 19 shifts on noc_clk, the rest on clk.
+# that endpoint unconstrained, so the ports are timed like any other. The specification gives them no
+# functional budget, and we give them 200 ps outside because the chains of lanes 2 and 3 leave their
+# lanes about 400 um from the west pins. Chain 19 shifts on noc_clk, the rest on clk.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -75,13 +76,13 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$outside -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$outside -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set outside [at_mean_arrival noc_clk]
-set_input_delay {*}$outside -max 600 [get_ports {scan_in[19]}]
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[19]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$outside -max 600 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[19]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[19]}]
 

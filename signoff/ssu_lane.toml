@@ -21,7 +21,7 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -10,12 +10,12 @@ sdc = ["constraints/ssu_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ssu_top.shift.sdc"]
 
-# scan ports in functional mode, timed like the others (the specification gives them no budget)
+# scan ports in functional mode (the specification gives them no budget; see the top's constraints)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[macro]]
 name = "fakeregfile_128x64"

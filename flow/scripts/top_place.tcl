@@ -90,9 +90,14 @@ foreach output $outputs {
   incr index
 }
 
-# Electrical repair and legalization
+# Electrical and setup repair, legalization
+# Each lane's transfer permission reaches its 162 output registers along the whole edge, because
+# the pins interleave the lanes. Buffering alone left that net 225 ps short, so setup repair runs
+# here already.
 estimate_parasitics -placement
 repair_design
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -121,29 +126,11 @@ if {$unconnected} {
 }
 
 # Unconstrained endpoints
-# The functional false paths leave the scan outputs and the chain heads (SI fed from scan_in)
-# with no timed path, and so do the lanes' scan pins while their chains are not stitched. The
-# shift mode times all of them, so they are counted and let pass. Anything else stops the stage.
 estimate_parasitics -placement
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-set scan_ends {}
-set findings {}
-set category ""
-foreach line [split $setup_log \n] {
-  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> category] || [string trim $line] eq ""} {
-    continue
-  }
-  set name [string trim $line]
-  if {[string match "unconstrained endpoint*" $category] && [regexp {^scan_out\[\d+\]$|/SI$} $name]} {
-    lappend scan_ends $name
-  } else {
-    lappend findings "$category: $name"
-  }
+if {[string trim $setup_log] ne ""} {
+  error "top_place: check_setup is not clean"
 }
-if {[llength $findings]} {
-  error "top_place: check_setup is not clean: [lrange $findings 0 9]"
-}
-puts "top_place: [llength $scan_ends] scan ends are timed only in shift mode"
 
 # Figures
 set cells 0
