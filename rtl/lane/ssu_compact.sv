@@ -5,7 +5,7 @@
 // selects its bank directly. The newest match of an open row is held back so that it can still
 // take the row's last flag, unless the FIFO would otherwise run dry.
 module ssu_compact #(
-  parameter int WINDOW = 8
+  parameter int WINDOW = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -240,9 +240,13 @@ module ssu_compact #(
     end
   end
 
+  logic                held_enable;
+
+  assign held_enable = keep_hit | ~rst_n;
+
   ssu_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (keep_hit),
+    .enable      (held_enable),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
@@ -251,9 +255,18 @@ module ssu_compact #(
     held_index <= newest_index;
     held_value <= newest_value;
     held_scale <= newest_scale;
-    held_open <= ~match_close;
-    held_last <= match_close;
-    held_context <= match_context;
+  end
+
+  always_ff @(posedge held_clk) begin
+    if (~rst_n) begin
+      held_open <= 1'b0;
+      held_last <= 1'b0;
+      held_context <= 1'b0;
+    end else begin
+      held_open <= ~match_close;
+      held_last <= match_close;
+      held_context <= match_context;
+    end
   end
 
   // FIFO head

@@ -68,18 +68,32 @@ module ssu_gather (
     end
   end
 
+  logic                read_enable;
+
+  assign read_enable = pop | ~rst_n;
+
   ssu_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (read_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_last <= head_last;
-    read_empty <= head_empty;
-    read_err <= ctx_error[head_context];
-    read_context <= head_context;
+    if (~rst_n) begin
+      read_last <= 1'b0;
+      read_empty <= 1'b0;
+      read_err <= 1'b0;
+      read_context <= 1'b0;
+    end else begin
+      read_last <= head_last;
+      read_empty <= head_empty;
+      read_err <= ctx_error[head_context];
+      read_context <= head_context;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     read_value <= head_value;
     read_scale <= head_scale;
   end

@@ -1,11 +1,11 @@
 // Intersector of one lane. It holds a window of WINDOW entries of the current A row and of its B
 // fiber, compares every A coordinate with every B coordinate in one cycle, and drops from both
 // windows every entry that is not above the smaller of the two window maxima. The windows refill
-// from look-ahead views, the A view from the beat FIFO and the B view from a held B word and the
-// word that the B store returned in this cycle. The matches of each compare go to the
-// match-vector register together with their rank among the compare's matches.
+// from look-ahead views, the A view from the beat FIFO and the B view from the held B word and the
+// slot word behind it. The next row's start word is read while the current row still runs, so a
+// new row loads in the edge at which the old one closes.
 module ssu_isect #(
-  parameter int WINDOW = 8
+  parameter int WINDOW = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -18,7 +18,6 @@ module ssu_isect #(
   input  logic [7:0][15:0]         a_head_coord,
   input  logic [7:0][15:0]         a_head_value,
   input  logic [7:0]               a_head_real,
-  input  logic [3:0]               a_head_count,
   input  logic                     a_head_first,
   input  logic                     a_head_last,
   input  logic                     a_head_context,
@@ -70,13 +69,13 @@ module ssu_isect #(
   // row state
   logic                 row_active;
   logic                 drain;
+  logic                 drain_window;
   logic                 row_context;
   logic [4:0]           row_last_word;
   logic                 a_more;
   logic [2:0]           a_offset;
-  logic                 predict;
 
-  // windows with a real flag for every entry, and the held B word
+  // windows with a real flag for every entry
   logic [W-1:0][15:0]   wa_coord;
   logic [W-1:0][15:0]   wa_value;
   logic [W-1:0]         wa_real;
@@ -86,19 +85,30 @@ module ssu_isect #(
   logic [W-1:0][15:0]   wb_scale;
   logic [W-1:0]         wb_real;
   logic [7:0]           wb_base;
+
+  // B look-ahead: the held word, then the slot word, which sits in its own register once read
   logic [7:0][15:0]     x_coord;
   logic [7:0][15:0]     x_scale;
   logic [7:0]           x_real;
   logic [3:0]           x_offset;
+  logic [7:0][15:0]     y_coord;
+  logic [7:0][15:0]     y_scale;
+  logic [7:0]           y_real;
+  logic                 y_valid;
+  logic                 look_valid;
   logic [5:0]           b_word;
   logic                 slot_pad;
 
-  // what the B store returns in this cycle
-  logic                 look_valid;
+  // start word of the next row, on the read data or held
   logic                 start_valid;
+  logic                 start_held;
   logic                 start_context;
   logic [4:0]           start_word;
+  logic [7:0][15:0]     held_coord;
+  logic [7:0][15:0]     held_scale;
+  logic [7:0]           held_real;
 
+  // what the B store returns in this cycle
   logic [7:0][15:0]     rd_coord;
   logic [7:0][15:0]     rd_scale;
   logic [7:0]           rd_real;
@@ -161,9 +171,9 @@ module ssu_isect #(
   end
 
   // B view, entries past the fiber's last word read as pads
-  logic                 slot_absent;
   logic                 slot_ready;
   logic [7:0][15:0]     slot_coord;
+  logic [7:0][15:0]     slot_scale;
   logic [7:0]           slot_real;
   logic [15:0][15:0]    b_cat_coord;
   logic [15:0][15:0]    b_cat_scale;
@@ -173,19 +183,19 @@ module ssu_isect #(
   logic [W-1:0][15:0]   view_b_scale;
   logic [W-1:0]         view_b_real;
 
-  assign slot_absent = ~slot_pad & ~look_valid;
-  assign slot_ready = ~slot_absent;
+  assign slot_ready = slot_pad | y_valid | look_valid;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      slot_coord[j] = slot_pad ? PAD : rd_coord[j];
-      slot_real[j] = ~slot_pad & rd_real[j];
+      slot_coord[j] = slot_pad ? PAD : (y_valid ? y_coord[j] : rd_coord[j]);
+      slot_scale[j] = y_valid ? y_scale[j] : rd_scale[j];
+      slot_real[j] = ~slot_pad & (y_valid ? y_real[j] : look_valid & rd_real[j]);
       b_cat_coord[j] = x_coord[j];
       b_cat_scale[j] = x_scale[j];
       b_cat_real[j] = x_real[j];
       b_cat_coord[8 + j] = slot_coord[j];
-      b_cat_scale[8 + j] = rd_scale[j];
-      b_cat_real[8 + j] = slot_real[j] & look_valid;
+      b_cat_scale[8 + j] = slot_scale[j];
+      b_cat_real[8 + j] = slot_real[j];
     end
   end
 
@@ -208,22 +218,9 @@ module ssu_isect #(
     end
   end
 
-  // real entries of the A window; the window maxima are kept in registers
-  logic [W-1:0]         last_a;
+  // real entries of the windows; the window maxima are kept in registers
   logic                 any_a;
   logic                 any_b;
-  logic [CW-1:0]        real_a_number;
-
-  always_comb begin
-    for (int i = 0; i < W - 1; i++) begin
-      last_a[i] = wa_real[i] & ~wa_real[i + 1];
-    end
-    last_a[W - 1] = wa_real[W - 1];
-    real_a_number = '0;
-    for (int i = 0; i < W; i++) begin
-      real_a_number = real_a_number | ({CW{last_a[i]}} & CW'(i + 1));
-    end
-  end
 
   assign any_a = wa_real[0];
   assign any_b = wb_real[0];
@@ -340,7 +337,7 @@ module ssu_isect #(
     hit_count = prefix[LEVELS][W - 1];
   end
 
-  // Completeness of the views and the first entry after each window, straight from registers
+  // completeness of the views and the first entry after each window, straight from registers
   logic                 view_a_full;
   logic                 view_b_full;
   logic                 view_a_first_pad;
@@ -349,14 +346,14 @@ module ssu_isect #(
   assign view_a_full = ~a_more | (a_head_valid & (a_head_last | a_next_valid | ({1'b0, a_offset} <= 4'(8 - W))));
   assign view_b_full = slot_ready | (x_offset <= 4'(8 - W));
   assign view_a_first_pad = ~a_more | (a_head_valid & ~|(a_head_real & a_offset_select));
-  assign view_b_first_pad = x_offset_select[8] ? (slot_pad | (look_valid & ~rd_real[0])) : ~|(x_real & x_offset_select[7:0]);
+  assign view_b_first_pad = x_offset_select[8] ? (slot_ready & ~slot_real[0]) : ~|(x_real & x_offset_select[7:0]);
 
-  // row end
+  // Row end. A row closes in the compare that drops its last real A entry. Once B has no real
+  // entry left, the rest of the row is dropped one beat a cycle instead (the drain).
   logic                 a_end_seen;
   logic                 b_end_seen;
   logic                 a_done;
   logic                 b_done;
-  logic                 a_last_seen;
   logic                 close;
   logic                 to_drain;
 
@@ -364,22 +361,20 @@ module ssu_isect #(
   assign b_end_seen = ~wb_real[W - 1] | view_b_first_pad;
   assign a_done = ~any_a | (a_le_b & a_end_seen);
   assign b_done = ~any_b | (b_le_a & b_end_seen);
-  assign a_last_seen = ~a_more | (a_head_valid & a_head_last) | (a_next_valid & a_next_last);
-  assign close = a_done | (b_done & a_last_seen);
-  assign to_drain = b_done & ~close;
+  assign close = a_done;
+  assign to_drain = b_done & ~a_done;
 
-  // cycle actions
+  // Drain steps. When the oldest A entry left in the window belongs to a beat that has already left
+  // the beat FIFO, the first step drops the window alone, and every further step drops one beat.
+  logic                 drain_window_step;
   logic                 drain_pop;
   logic                 close_now;
-  logic                 load;
-  logic                 load_from_next;
 
-  assign compare = row_active & ~drain & room & (predict | (view_a_full & view_b_full));
-  assign drain_pop = row_active & drain & a_head_valid & (~a_head_last | room);
-  assign drain_close = drain_pop & a_head_last;
+  assign drain_window_step = row_active & drain & drain_window & (a_more | room);
+  assign drain_pop = row_active & drain & ~drain_window & a_head_valid & (~a_head_last | room);
+  assign drain_close = (drain_window_step & ~a_more) | (drain_pop & a_head_last);
+  assign compare = row_active & ~drain & room & view_a_full & view_b_full;
   assign close_now = (compare & close) | drain_close;
-  assign load = start_valid & (~row_active | (compare & predict));
-  assign load_from_next = row_active & a_more;
 
   // refill by the drop counts
   logic [2*W-1:0][15:0] cat_a_coord;
@@ -464,65 +459,37 @@ module ssu_isect #(
     end
   end
 
-  // maxima of the windows loaded for a new row
-  logic [7:0]           load_real;
-  logic [7:0][15:0]     load_coord;
-  logic [15:0]          load_max_a;
-  logic [15:0]          load_max_b;
-
-  assign load_real = load_from_next ? a_next_real : a_head_real;
-  assign load_coord = load_from_next ? a_next_coord : a_head_coord;
-
-  always_comb begin
-    load_max_a = '0;
-    load_max_b = '0;
-    for (int i = 0; i < W; i++) begin
-      if (i == W - 1) begin
-        load_max_a = load_max_a | ({16{load_real[i]}} & load_coord[i]);
-        load_max_b = load_max_b | ({16{rd_real[i]}} & rd_coord[i]);
-      end else begin
-        load_max_a = load_max_a | ({16{load_real[i] & ~load_real[i + 1]}} & load_coord[i]);
-        load_max_b = load_max_b | ({16{rd_real[i] & ~rd_real[i + 1]}} & rd_coord[i]);
-      end
-    end
-  end
-
   // look-ahead bookkeeping
   logic                 a_consumed;
   logic                 x_consumed;
   logic                 x_refill;
   logic [2:0]           a_offset_next;
+  logic                 a_more_next;
   logic [4:0]           x_sum;
   logic [3:0]           x_offset_next;
-  logic [5:0]           b_word_next;
-  logic                 a_reach;
+  logic [5:0]           b_word_plus;
   logic                 x_reach;
-  logic [15:0]          a_edge;
-  logic [15:0]          x_edge;
 
-  // The head beat is used up when the window entry that holds its last entry drops. That entry
-  // is picked from registers first, so one comparator decides. The held B word works the same way.
+  // The head beat is used up when the window entry that holds its last entry drops, and the held B
+  // word likewise. The drop masks already hold those comparisons, so only a select follows them.
   always_comb begin
-    a_reach = 1'b0;
     x_reach = 1'b0;
-    a_edge = '0;
-    x_edge = '0;
+    a_consumed = 1'b0;
+    x_consumed = x_offset_select[8];
     for (int o = 0; o < 8; o++) begin
       if (8 - o <= W) begin
-        a_reach = a_reach | a_offset_select[o];
         x_reach = x_reach | x_offset_select[o];
-        a_edge = a_edge | ({16{a_offset_select[o]}} & wa_coord[7 - o]);
-        x_edge = x_edge | ({16{x_offset_select[o]}} & wb_coord[7 - o]);
+        a_consumed = a_consumed | (a_offset_select[o] & drop_a[7 - o]);
+        x_consumed = x_consumed | (x_offset_select[o] & drop_b[7 - o]);
       end
     end
-    a_consumed = a_reach & any_b & (a_edge <= max_b);
-    x_consumed = x_offset_select[8] | (x_reach & any_a & (x_edge <= max_a));
   end
 
   assign a_offset_next = a_offset + 3'(drop_a_number);
+  assign a_more_next = a_more & ~(a_consumed & a_head_last);
   assign x_sum = {1'b0, x_offset} + 5'(drop_b_number);
   assign x_refill = compare & x_consumed & slot_ready;
-  assign b_word_next = x_refill ? b_word + 6'd1 : b_word;
+  assign b_word_plus = b_word + 6'd1;
 
   always_comb begin
     if (~x_consumed) begin
@@ -534,172 +501,276 @@ module ssu_isect #(
     end
   end
 
-  // Close of the next compare, predicted for a compare that drops the whole B window while the
-  // rest of the row already sits in the A window. The next B window is then the B view, and the
-  // A maximum stays the row's last real coordinate. When the row's last beat is the FIFO head,
-  // its real entries are all in the window once the read offset has passed them, because a row
-  // has pads only at its end.
-  logic                 row_in_window;
-  logic [15:0]          view_b_top;
-  logic [15:0]          view_b_span;
-  logic [15:0]          last_view_b;
-  logic [15:0]          max_a_below;
-  logic                 row_below;
-  logic                 predict_fire;
-  logic                 predict_next;
-
-  assign row_in_window = ~a_more | (a_head_valid & a_head_last & (a_head_count <= {1'b0, a_offset}));
-
-  always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      view_b_top[k] = 1'b0;
-      view_b_span[k] = 1'b0;
-      for (int o = 0; o < 9; o++) begin
-        if (k == o + W - 1) begin
-          view_b_top[k] = view_b_top[k] | x_offset_select[o];
-        end
-        if (k >= o && k <= o + W - 1) begin
-          view_b_span[k] = view_b_span[k] | x_offset_select[o];
-        end
-      end
-    end
-    for (int k = 0; k < 15; k++) begin
-      last_view_b[k] = view_b_span[k] & b_cat_real[k] & (view_b_top[k] | ~b_cat_real[k + 1]);
-    end
-    last_view_b[15] = view_b_span[15] & b_cat_real[15];
-    row_below = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      max_a_below[k] = (max_a <= x_coord[k]);
-      max_a_below[8 + k] = (max_a <= rd_coord[k]);
-    end
-    for (int k = 0; k < 16; k++) begin
-      row_below = row_below | (last_view_b[k] & max_a_below[k]);
-    end
-  end
-
-  assign predict_fire = drop_b[W - 1] & row_in_window & row_below;
-  assign predict_next = compare & predict_fire;
-
-  // first beat of the next row
-  logic                 next_row_known;
-  logic [1:0]           next_row_position;
+  // First beat of the next row. It is the head unless the running row still holds the head, and
+  // then the entry after the running row's last beat. A position equal to the count is the beat
+  // in the input register.
+  logic                 row_holds;
+  logic                 head_ends;
+  logic                 next_ends;
+  logic                 next_at_head;
+  logic                 next_at_second;
+  logic                 next_at_third;
+  logic                 count_zero;
+  logic                 count_one;
+  logic                 count_two;
+  logic                 count_more;
+  logic                 pick_arrive;
+  logic                 pick_head;
+  logic                 pick_next;
+  logic                 pick_third;
+  logic                 arrive_first;
   logic                 next_row_valid;
   logic                 next_row_context;
   logic [4:0]           next_row_word;
 
+  assign row_holds = row_active & a_more;
+  assign head_ends = a_head_valid & a_head_last;
+  assign next_ends = a_next_valid & a_next_last;
+  assign next_at_head = ~row_holds;
+  assign next_at_second = row_holds & head_ends;
+  assign next_at_third = row_holds & ~head_ends & next_ends;
+  assign count_zero = (a_count == 3'd0);
+  assign count_one = (a_count == 3'd1);
+  assign count_two = (a_count == 3'd2);
+  assign count_more = (a_count > 3'd2);
+  assign arrive_first = a_arrive_valid & a_arrive_first;
+
+  assign pick_arrive = (next_at_head & count_zero) | (next_at_second & count_one) | (next_at_third & count_two);
+  assign pick_head = next_at_head & a_head_valid;
+  assign pick_next = next_at_second & a_next_valid;
+  assign pick_third = next_at_third & count_more;
+
+  assign next_row_valid = (pick_arrive & arrive_first) | (pick_head & a_head_first) | (pick_next & a_next_first)
+                          | (pick_third & a_third_first);
+  assign next_row_context = (pick_arrive & a_arrive_context) | (pick_head & a_head_context)
+                            | (pick_next & a_next_context) | (pick_third & a_third_context);
+  assign next_row_word = ({5{pick_arrive}} & a_arrive_word) | ({5{pick_head}} & a_head_word)
+                         | ({5{pick_next}} & a_next_word) | ({5{pick_third}} & a_third_word);
+
+  // First beat of the row after the next one, known when the next row is a single beat in the
+  // FIFO. Its start word is read in the cycle that loads the next row.
+  logic                 after_from_second;
+  logic                 after_from_third;
+  logic                 after_row_valid;
+  logic                 after_row_context;
+  logic [4:0]           after_row_word;
+
+  assign after_from_second = next_at_head & head_ends;
+  assign after_from_third = next_at_second & next_ends;
+
   always_comb begin
-    next_row_known = 1'b1;
-    next_row_position = 2'd0;
-    if (row_active & a_more) begin
-      if (a_head_valid & a_head_last) begin
-        next_row_position = 2'd1;
-      end else if (a_next_valid & a_next_last) begin
-        next_row_position = 2'd2;
-      end else begin
-        next_row_known = 1'b0;
-      end
+    after_row_valid = 1'b0;
+    after_row_context = a_arrive_context;
+    after_row_word = a_arrive_word;
+    if ((after_from_second & count_one) | (after_from_third & count_two)) begin
+      after_row_valid = arrive_first;
+    end else if (after_from_second) begin
+      after_row_valid = a_next_valid & a_next_first;
+      after_row_context = a_next_context;
+      after_row_word = a_next_word;
+    end else if (after_from_third) begin
+      after_row_valid = count_more & a_third_first;
+      after_row_context = a_third_context;
+      after_row_word = a_third_word;
     end
   end
 
-  always_comb begin
-    next_row_valid = 1'b0;
-    next_row_context = a_arrive_context;
-    next_row_word = a_arrive_word;
-    if ({1'b0, next_row_position} == a_count) begin
-      next_row_valid = a_arrive_valid & a_arrive_first;
-    end else if (next_row_position == 2'd0) begin
-      next_row_valid = a_head_first;
-      next_row_context = a_head_context;
-      next_row_word = a_head_word;
-    end else if (next_row_position == 2'd1) begin
-      next_row_valid = a_next_first & a_next_valid;
-      next_row_context = a_next_context;
-      next_row_word = a_next_word;
-    end else begin
-      next_row_valid = a_third_first & (a_count > 3'd2);
-      next_row_context = a_third_context;
-      next_row_word = a_third_word;
-    end
-    next_row_valid = next_row_valid & next_row_known;
-  end
-
-  // B store requests: the new row's second word, a start word, or the look-ahead word
+  // new row, loaded when its start word is at hand and the lane is free
+  logic                 start_ready;
+  logic                 load;
+  logic                 load_from_next;
   logic [5:0]           start_next_word;
   logic                 start_next_ok;
   logic                 start_pad;
-  logic                 look_ok;
-  logic                 look_next_ok;
-  logic                 start_now;
-  logic                 start_if_below;
-  logic                 want_start;
-  logic                 want_look;
-  logic [5:0]           start_address;
-  logic [5:0]           other_address;
 
+  assign start_ready = start_valid | start_held;
+  assign load = start_ready & (~row_active | close_now);
+  assign load_from_next = row_active & a_more;
   assign start_next_word = {1'b0, start_word} + 6'd1;
   assign start_next_ok = (start_next_word <= {1'b0, b_last_word[start_context]});
   assign start_pad = (start_word > b_last_word[start_context]);
+
+  // B store requests. The current row reads only when its slot word is missing or moves into the
+  // held word, so the port is mostly free to fetch the next row's start word ahead. The start
+  // request is decided from registers alone and goes first, unless the row may need its slot word
+  // in the next compare. At a window of four a refill can always wait a cycle. A load reads the
+  // new row's second word, or at a window of four, whose first compare needs only the held word,
+  // the start word of the row after.
+  localparam bit LOAD_READS_AHEAD = (2 * W <= 8);
+
+  logic                 look_ok;
+  logic                 look_next_ok;
+  logic                 row_reading;
+  logic                 slot_missing;
+  logic                 refill_possible;
+  logic                 refill_can_wait;
+  logic                 row_must_read;
+  logic                 want_start;
+  logic                 want_after;
+  logic                 row_port;
+  logic                 row_read;
+  logic [5:0]           other_address;
+
   assign look_ok = (b_word <= {1'b0, row_last_word});
   assign look_next_ok = (b_word < {1'b0, row_last_word});
+  assign row_reading = row_active & ~drain;
+  assign slot_missing = ~slot_ready;
+  assign refill_possible = (x_reach | x_offset_select[8]) & slot_ready & look_next_ok;
+  assign refill_can_wait = (x_offset <= 4'(16 - 2 * W));
+  assign row_must_read = row_reading & (slot_missing | (refill_possible & ~refill_can_wait));
+  assign want_start = next_row_valid & ~start_ready & ~row_must_read;
+  assign want_after = LOAD_READS_AHEAD & after_row_valid;
 
-  // The comparison with the word returned in this cycle arrives last, so it joins the start
-  // request last and the address is one choice between the start word and everything else.
-  assign start_now = next_row_valid & ~load & (~row_active | close_now);
-  assign start_if_below = next_row_valid & ~load & compare & drop_b[W - 1] & row_in_window;
-  assign want_start = start_now | (start_if_below & row_below);
-  assign want_look = row_active & ~drain & ~close_now & ~predict_next & (x_refill ? look_next_ok : look_ok);
+  // The row takes the port in every cycle that neither fetches a start word nor closes the row.
+  // Its word is kept only when the slot needs it.
+  assign row_port = row_reading & ~want_start & ~close_now;
+  assign row_read = row_port & (x_refill ? look_next_ok : slot_missing & look_ok);
 
   // The read enable comes from early conditions only. A read that nobody asked for is harmless,
   // because the returned word is used only under look_valid or start_valid.
-  assign b_read = row_active | start_valid | next_row_valid;
+  assign b_read = row_active | start_ready | next_row_valid;
 
-  assign start_address = {next_row_context, next_row_word};
-  assign other_address = load ? {start_context, start_next_word[4:0]} : {row_context, b_word_next[4:0]};
-  assign b_read_address = want_start ? start_address : other_address;
+  always_comb begin
+    if (~start_ready) begin
+      other_address = {next_row_context, next_row_word};
+    end else if (want_after) begin
+      other_address = {after_row_context, after_row_word};
+    end else begin
+      other_address = {start_context, start_next_word[4:0]};
+    end
+  end
+
+  // the late row decisions select last
+  always_comb begin
+    if (~row_port) begin
+      b_read_address = other_address;
+    end else if (x_refill) begin
+      b_read_address = {row_context, b_word_plus[4:0]};
+    end else begin
+      b_read_address = {row_context, b_word[4:0]};
+    end
+  end
 
   // pops of the beat FIFO
   logic                 pop_row;
-  logic                 pop_second;
   logic                 pop_load;
 
   // a compare that starts a drain may already drop the head beat, which the drain would drop anyway
   assign pop_row = (compare & a_more & (close | a_consumed)) | drain_pop;
-  assign pop_second = compare & close & a_more & ~a_head_last;
   assign pop_load = load & (W == 8);
-  assign a_pop = {1'b0, pop_row} + {1'b0, pop_second} + {1'b0, pop_load};
+  assign a_pop = {1'b0, pop_row} + {1'b0, pop_load};
+
+  // word that a new row loads
+  logic [7:0][15:0]     load_b_coord;
+  logic [7:0][15:0]     load_b_scale;
+  logic [7:0]           load_b_real;
+  logic [7:0]           load_real;
+  logic [7:0][15:0]     load_coord;
+  logic [15:0]          load_max_a;
+  logic [15:0]          load_max_b;
+
+  assign load_b_coord = start_valid ? rd_coord : held_coord;
+  assign load_b_scale = start_valid ? rd_scale : held_scale;
+  assign load_b_real = start_pad ? 8'd0 : (start_valid ? rd_real : held_real);
+  assign load_real = load_from_next ? a_next_real : a_head_real;
+  assign load_coord = load_from_next ? a_next_coord : a_head_coord;
+
+  always_comb begin
+    load_max_a = '0;
+    load_max_b = '0;
+    for (int i = 0; i < W; i++) begin
+      if (i == W - 1) begin
+        load_max_a = load_max_a | ({16{load_real[i]}} & load_coord[i]);
+        load_max_b = load_max_b | ({16{load_b_real[i]}} & load_b_coord[i]);
+      end else begin
+        load_max_a = load_max_a | ({16{load_real[i] & ~load_real[i + 1]}} & load_coord[i]);
+        load_max_b = load_max_b | ({16{load_b_real[i] & ~load_b_real[i + 1]}} & load_b_coord[i]);
+      end
+    end
+  end
 
   // control registers
   logic                 load_last;
+  logic                 drain_window_next;
 
   assign load_last = load_from_next ? a_next_last : a_head_last;
+  assign drain_window_next = ~a_more_next | ({1'b0, a_offset_next} < 4'(W));
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       row_active <= 1'b0;
       drain <= 1'b0;
-      predict <= 1'b0;
+      drain_window <= 1'b0;
       look_valid <= 1'b0;
+      y_valid <= 1'b0;
       start_valid <= 1'b0;
+      start_held <= 1'b0;
     end else begin
       row_active <= load | (row_active & ~close_now);
       drain <= ~load & ~close_now & (drain | (compare & to_drain));
-      predict <= ~load & ~close_now & predict_next;
-      look_valid <= b_read_granted & (load ? start_next_ok : (~want_start & want_look));
-      start_valid <= b_read_granted & want_start;
+      if (compare & to_drain) begin
+        drain_window <= drain_window_next;
+      end else if (drain_window_step) begin
+        drain_window <= 1'b0;
+      end
+      look_valid <= b_read_granted & (load ? ~want_after & start_next_ok : row_read);
+      y_valid <= ~load & ~x_refill & (y_valid | look_valid);
+      start_valid <= b_read_granted & (want_start | (load & want_after));
+      start_held <= ~load & start_ready;
     end
   end
 
-  // taken every cycle, used only in the cycle after a start request
   always_ff @(posedge clk) begin
-    start_context <= next_row_context;
-    start_word <= next_row_word;
+    if (~rst_n) begin
+      start_context <= 1'b0;
+      start_word <= 5'd0;
+    end else if (want_start) begin
+      start_context <= next_row_context;
+      start_word <= next_row_word;
+    end else if (load & want_after) begin
+      start_context <= after_row_context;
+      start_word <= after_row_word;
+    end
   end
 
-  // windows and row state, loaded for a new row or stepped by a compare
+  // start word held until its row loads
+  logic                 held_clk;
+
+  ssu_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (start_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_coord <= rd_coord;
+    held_scale <= rd_scale;
+    held_real <= rd_real;
+  end
+
+  // slot word, taken from the read data in the cycle after its read
+  logic                 slot_clk;
+
+  ssu_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (look_valid),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    y_coord <= rd_coord;
+    y_scale <= rd_scale;
+    y_real <= rd_real;
+  end
+
+  // Windows and row state, loaded for a new row or stepped by a compare. The reset opens the gate
+  // so that the row state starts known.
   logic                 window_enable;
   logic                 window_clk;
 
-  assign window_enable = load | compare;
+  assign window_enable = load | compare | ~rst_n;
 
   ssu_clock_gate u_window_gate (
     .clk         (clk),
@@ -713,23 +784,51 @@ module ssu_isect #(
       if (load) begin
         wa_coord[i] <= load_coord[i];
         wa_value[i] <= load_from_next ? a_next_value[i] : a_head_value[i];
-        wa_real[i] <= load_real[i];
-        wb_coord[i] <= start_pad ? PAD : rd_coord[i];
-        wb_scale[i] <= rd_scale[i];
-        wb_real[i] <= ~start_pad & rd_real[i];
+        wb_coord[i] <= start_pad ? PAD : load_b_coord[i];
+        wb_scale[i] <= load_b_scale[i];
       end else begin
         wa_coord[i] <= shift_a_coord[i];
         wa_value[i] <= shift_a_value[i];
-        wa_real[i] <= shift_a_real[i];
         wb_coord[i] <= shift_b_coord[i];
         wb_scale[i] <= shift_b_scale[i];
-        wb_real[i] <= shift_b_real[i];
       end
     end
     if (load) begin
       wb_base <= {start_word, 3'd0};
       max_a <= load_max_a;
       max_b <= load_max_b;
+    end else begin
+      wb_base <= wb_base + 8'(drop_b_number);
+      max_a <= max_a_next;
+      max_b <= max_b_next;
+    end
+    for (int j = 0; j < 8; j++) begin
+      if (load) begin
+        x_coord[j] <= load_b_coord[j];
+        x_scale[j] <= load_b_scale[j];
+      end else if (x_consumed & slot_ready) begin
+        x_coord[j] <= slot_coord[j];
+        x_scale[j] <= slot_scale[j];
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (~rst_n) begin
+      wa_real <= '0;
+      wb_real <= '0;
+      x_real <= '0;
+      row_context <= 1'b0;
+      row_last_word <= 5'd0;
+      a_more <= 1'b0;
+      a_offset <= 3'd0;
+      x_offset <= 4'd0;
+      b_word <= 6'd0;
+      slot_pad <= 1'b0;
+    end else if (load) begin
+      wa_real <= load_real[W-1:0];
+      wb_real <= load_b_real[W-1:0];
+      x_real <= load_b_real;
       row_context <= start_context;
       row_last_word <= b_last_word[start_context];
       a_more <= (W == 8) ? ~load_last : 1'b1;
@@ -738,25 +837,16 @@ module ssu_isect #(
       b_word <= start_next_word;
       slot_pad <= ~start_next_ok;
     end else begin
-      wb_base <= wb_base + 8'(drop_b_number);
-      max_a <= max_a_next;
-      max_b <= max_b_next;
-      a_more <= a_more & ~(a_consumed & a_head_last);
+      wa_real <= shift_a_real;
+      wb_real <= shift_b_real;
+      if (x_consumed & slot_ready) begin
+        x_real <= slot_real;
+      end
+      a_more <= a_more_next;
       a_offset <= a_offset_next;
       x_offset <= x_offset_next;
-      b_word <= b_word_next;
+      b_word <= x_refill ? b_word_plus : b_word;
       slot_pad <= x_refill ? ~look_next_ok : ~look_ok;
-    end
-    for (int j = 0; j < 8; j++) begin
-      if (load) begin
-        x_coord[j] <= rd_coord[j];
-        x_scale[j] <= rd_scale[j];
-        x_real[j] <= rd_real[j];
-      end else if (x_consumed & slot_ready) begin
-        x_coord[j] <= slot_coord[j];
-        x_scale[j] <= rd_scale[j];
-        x_real[j] <= slot_real[j];
-      end
     end
   end
 
@@ -776,16 +866,14 @@ module ssu_isect #(
       match_close <= 1'b0;
       match_hit <= '0;
       match_count <= (W + 1)'(1);
+      match_context <= 1'b0;
     end else begin
       match_valid <= compare | drain_close;
       match_close <= close_now;
       match_hit <= compare ? hit : '0;
       match_count <= compare ? hit_count : (W + 1)'(1);
+      match_context <= row_context;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    match_context <= row_context;
   end
 
   always_ff @(posedge match_clk) begin

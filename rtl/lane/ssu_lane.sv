@@ -1,6 +1,6 @@
 // One lane of the sparse-dense stream unit, placed four times under ssu_top
 module ssu_lane #(
-  parameter int WINDOW = 8
+  parameter int WINDOW = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,7 +46,6 @@ module ssu_lane #(
   logic [7:0][15:0]    a_head_coord;
   logic [7:0][15:0]    a_head_value;
   logic [7:0]          a_head_real;
-  logic [3:0]          a_head_count;
   logic                a_head_first;
   logic                a_head_last;
   logic                a_head_context;
@@ -104,7 +103,6 @@ module ssu_lane #(
     .a_head_coord     (a_head_coord),
     .a_head_value     (a_head_value),
     .a_head_real      (a_head_real),
-    .a_head_count     (a_head_count),
     .a_head_first     (a_head_first),
     .a_head_last      (a_head_last),
     .a_head_context   (a_head_context),
@@ -181,7 +179,6 @@ module ssu_lane #(
     .a_head_coord     (a_head_coord),
     .a_head_value     (a_head_value),
     .a_head_real      (a_head_real),
-    .a_head_count     (a_head_count),
     .a_head_first     (a_head_first),
     .a_head_last      (a_head_last),
     .a_head_context   (a_head_context),

@@ -30,7 +30,6 @@ module ssu_lane_in (
   output logic [7:0][15:0]    a_head_coord,
   output logic [7:0][15:0]    a_head_value,
   output logic [7:0]          a_head_real,
-  output logic [3:0]          a_head_count,
   output logic                a_head_first,
   output logic                a_head_last,
   output logic                a_head_context,
@@ -98,11 +97,22 @@ module ssu_lane_in (
   end
 
   always_ff @(posedge clk) begin
-    beat_kind_q <= beat_kind;
-    beat_first_q <= beat_first;
-    beat_last_q <= beat_last;
-    beat_context_q <= beat_context;
-    beat_word_q <= beat_word;
+    if (~lane_rst_n) begin
+      beat_kind_q <= 1'b0;
+      beat_first_q <= 1'b0;
+      beat_last_q <= 1'b0;
+      beat_context_q <= 1'b0;
+      beat_word_q <= 5'd0;
+    end else begin
+      beat_kind_q <= beat_kind;
+      beat_first_q <= beat_first;
+      beat_last_q <= beat_last;
+      beat_context_q <= beat_context;
+      beat_word_q <= beat_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     beat_data_q <= beat_data;
     fill_context_q <= fill_context;
     fill_row_q <= fill_row;
@@ -122,22 +132,15 @@ module ssu_lane_in (
     end
   end
 
-  // real entries of the beat in the input register; pads only fill the end of a beat
+  // real entries of the beat in the input register
   logic [7:0][15:0]    arrive_coord;
   logic [7:0]          arrive_real;
-  logic [3:0]          arrive_count;
 
   assign arrive_coord = beat_data_q[127:0];
 
   always_comb begin
-    arrive_count = 4'd0;
     for (int e = 0; e < 8; e++) begin
       arrive_real[e] = (arrive_coord[e] != 16'hFFFF);
-    end
-    for (int e = 0; e < 8; e++) begin
-      if (arrive_real[e]) begin
-        arrive_count = 4'(e + 1);
-      end
     end
   end
 
@@ -152,7 +155,6 @@ module ssu_lane_in (
   logic [3:0]          entry_context;
   logic [3:0][4:0]     entry_word;
   logic [3:0][7:0]     entry_real;
-  logic [3:0][3:0]     entry_count;
 
   assign push = beat_valid_q & ~beat_kind_q;
 
@@ -165,7 +167,6 @@ module ssu_lane_in (
     logic         context_q;
     logic [4:0]   word_q;
     logic [7:0]   real_q;
-    logic [3:0]   count_q;
 
     assign entry_write = push & (tail == e);
 
@@ -183,7 +184,6 @@ module ssu_lane_in (
       context_q <= beat_context_q;
       word_q <= beat_word_q;
       real_q <= arrive_real;
-      count_q <= arrive_count;
     end
 
     assign entry_data[e] = data_q;
@@ -192,7 +192,6 @@ module ssu_lane_in (
     assign entry_context[e] = context_q;
     assign entry_word[e] = word_q;
     assign entry_real[e] = real_q;
-    assign entry_count[e] = count_q;
   end
 
   // next pointer and count for each number of pops, so the late pop count only selects
@@ -238,22 +237,22 @@ module ssu_lane_in (
   assign a_next_value = next_data[255:128];
 
   // Copies of the small fields of the first three entries, kept in registers so that the
-  // intersector's close prediction and start request do not go through the read pointer.
-  logic [3:0][19:0]    entry_small;
-  logic [19:0]         arrive_small;
-  logic [2:0][2:0][19:0] slot_after;   // [slot][pops]
-  logic [2:0][19:0]    slot_next;
-  logic [19:0]         head_small;
+  // intersector's start request does not go through the read pointer.
+  logic [3:0][15:0]    entry_small;
+  logic [15:0]         arrive_small;
+  logic [2:0][2:0][15:0] slot_after;   // [slot][pops]
+  logic [2:0][15:0]    slot_next;
+  logic [15:0]         head_small;
   logic [15:0]         next_small;
   logic [6:0]          third_small;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      entry_small[e] = {entry_real[e], entry_first[e], entry_last[e], entry_context[e], entry_word[e], entry_count[e]};
+      entry_small[e] = {entry_real[e], entry_first[e], entry_last[e], entry_context[e], entry_word[e]};
     end
   end
 
-  assign arrive_small = {arrive_real, beat_first_q, beat_last_q, beat_context_q, beat_word_q, arrive_count};
+  assign arrive_small = {arrive_real, beat_first_q, beat_last_q, beat_context_q, beat_word_q};
 
   for (genvar p = 0; p < 3; p++) begin : g_slot
     for (genvar k = 0; k < 3; k++) begin : g_pops
@@ -264,12 +263,18 @@ module ssu_lane_in (
   end
 
   always_ff @(posedge clk) begin
-    head_small <= slot_next[0];
-    next_small <= slot_next[1][19:4];
-    third_small <= {slot_next[2][11], slot_next[2][9:4]};
+    if (~lane_rst_n) begin
+      head_small <= '0;
+      next_small <= '0;
+      third_small <= '0;
+    end else begin
+      head_small <= slot_next[0];
+      next_small <= slot_next[1];
+      third_small <= {slot_next[2][7], slot_next[2][5:0]};
+    end
   end
 
-  assign {a_head_real, a_head_first, a_head_last, a_head_context, a_head_word, a_head_count} = head_small;
+  assign {a_head_real, a_head_first, a_head_last, a_head_context, a_head_word} = head_small;
   assign {a_next_real, a_next_first, a_next_last, a_next_context, a_next_word} = next_small;
   assign {a_third_first, a_third_context, a_third_word} = third_small;
 
