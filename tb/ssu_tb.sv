@@ -1233,6 +1233,21 @@ module ssu_tb;
       plans.push_back(plan);
     end
     queue_tiles(plans);
+
+    // The engine pauses for 16 cycles at the 128th A beat of tile 2, well before the window. With
+    // one beat every four cycles for each lane and one row a cycle out, a lane has no queued work
+    // to spare, so without a pause it loses a gather cycle each time its delay from beat to match
+    // reaches a new high, a start-up effect. After the pause each lane holds a few beats, as in any
+    // sustained stream.
+    fork
+      begin
+        while (a_beat_cycles(plans[2]).size() < 128) @(posedge clk);
+        ready_force_low = 4'hF;
+        repeat (16) @(posedge clk);
+        ready_force_low = 4'h0;
+      end
+    join_none
+
     wait_idle();
     report_beat_compares("workload", plans);
 
@@ -1270,10 +1285,10 @@ module ssu_tb;
     $display("FIGURE steady_start_ns %0.3f", edge_time(first));
     $display("FIGURE steady_end_ns %0.3f", edge_time(last));
 
-    // The run fails only 1% below the stated rates, so that a lane cycle lost at the window
-    // edge does not decide it. The figures carry the exact rates.
-    if (1000.0 * beats / (last - first) < 990.0 || 1000.0 * rows / (last - first) < 3960.0) begin
-      fail("the steady window runs more than 1% below one beat and four rows a cycle");
+    // Full rate is exact: a beat taken in every cycle of the window and a row sent by every lane.
+    if (beats != last - first || rows != 4 * (last - first)) begin
+      fail($sformatf("the steady window has %0d beats and %0d rows in %0d cycles, below one beat and four rows a cycle",
+                     beats, rows, last - first));
     end
     finish_run();
   endtask

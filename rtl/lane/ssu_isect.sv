@@ -337,7 +337,7 @@ module ssu_isect #(
     hit_count = prefix[LEVELS][W - 1];
   end
 
-  // completeness of the views and the first entry after each window, straight from registers
+  // completeness of the views and the first entry after each window
   logic                 view_a_full;
   logic                 view_b_full;
   logic                 view_a_first_pad;
