@@ -148,3 +148,11 @@ check-floorplan-lane-bad: $(LANE)/5_place.odb
 	else \
 	  echo "check-floorplan-lane-bad: the check failed the lane with signals allowed on M7, as it must"; \
 	fi
+
+# Placement pictures for runs/, drawn large enough for the cells to show and then reduced
+.PHONY: pictures
+pictures: runs/ssu_lane_place.png runs/ssu_top_place.png
+
+runs/ssu_%_place.png: build/ssu_%/5_place.odb scripts/layout_image.tcl scripts/layout_image_view.tcl
+	ODB=$< PNG=build/ssu_$*/place_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > build/ssu_$*/picture.log 2>&1
+	convert build/ssu_$*/place_full.png -resize 50% -colors 16 $@

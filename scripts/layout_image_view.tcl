@@ -10,8 +10,8 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# about 800 pixels along the longer side
+# about 900 pixels along the longer side, enough for the cells to be drawn
 set box [[ord::get_db_block] getDieArea]
 set longer [expr max([$box dx], [$box dy])]
-set resolution [expr [ord::dbu_to_microns $longer] / 800.0]
+set resolution [expr [ord::dbu_to_microns $longer] / 900.0]
 save_image -resolution $resolution $::env(PNG)
