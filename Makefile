@@ -155,4 +155,4 @@ pictures: runs/ssu_lane_place.png runs/ssu_top_place.png
 
 runs/ssu_%_place.png: build/ssu_%/5_place.odb scripts/layout_image.tcl scripts/layout_image_view.tcl
 	ODB=$< PNG=build/ssu_$*/place_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > build/ssu_$*/picture.log 2>&1
-	convert build/ssu_$*/place_full.png -resize 50% -colors 16 $@
+	convert build/ssu_$*/place_full.png -resize '600x600>' -colors 16 $@

@@ -10,8 +10,6 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# about 900 pixels along the longer side, enough for the cells to be drawn
-set box [[ord::get_db_block] getDieArea]
-set longer [expr max([$box dx], [$box dy])]
-set resolution [expr [ord::dbu_to_microns $longer] / 900.0]
+# 0.18 um a pixel, fine enough for the placer's cells to be drawn
+set resolution 0.18
 save_image -resolution $resolution $::env(PNG)

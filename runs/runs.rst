@@ -1,0 +1,17 @@
+Runs
+====
+
+Placement runs use ideal clocks and placement parasitics at the slow corner, in functional mode.
+No run has reached clock tree synthesis or routing, so hold, overflow and DRC are not measured yet.
+
+======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
+record  level       stage reached    WNS (ps)    TNS (ps)     hold      overflow     DRC       area (um)                 cells (synth/plc)
+======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
+r01     ssu_lane    placement        -50.0       -54.2        not run   not run      not run   85.6 x 200.6, W 8         34,653 / 33,712
+r02     ssu_lane    synthesis        \-          \-           \-        \-           \-        W 4, 6, 8                 19,086, 26,539, 34,653
+r03     ssu_top     placement        -134.9      -339.6       not run   not run      not run   549.5 x 275.7             27,763 / 30,549
+r04     ssu_lane    placement        +60.3       0            not run   not run      not run   85.6 x 162.3, W 4         20,190 / 20,359
+r06     ssu_top     placement        +6.2        0            not run   not run      not run   499.0 x 250.6             \- / 30,406
+======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
+
+Record r05 is a bench run (the workload's steady window), with no layout.

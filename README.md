@@ -7,10 +7,12 @@ hierarchical block on ASAP7 at 1.0 GHz: the partition `ssu_lane`, placed four ti
 `ssu_top`, which holds the shared logic and its four staging register files. Each lane holds five
 SRAMs, so the unit has 24.
 
-![Lane ssu_lane after placement](runs/ssu_lane_place.png)
+![ssu_top after placement](runs/ssu_top_place.png)
 
-The lane after placement (85.6 x 162.3 um): the dense tile's four macros in facing pairs along the
-north edge, the B store on the west edge, and all signal pins on the south edge.
+The unit after placement (499 x 251 um): the four lanes in a row along the north edge with 9.8 um
+channels, the top's logic and its four staging register files in the band below, and the
+tensor-engine, fiber and AXI4 pins on the south edge. The lane's own picture is
+`runs/ssu_lane_place.png`.
 
 The design is **not signed off**. It has been synthesized and placed at both levels; clock trees,
 routing, GDS and the whole sign-off run are the next work.
@@ -24,9 +26,9 @@ Figures from commit 4ed285e and the runs named in `runs/`.
 | throughput, beats taken per 1000 cycles | at least 1000 | 1000 (bench run workload) | met on RTL |
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench run workload) | met on RTL |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench run latency) | met on RTL |
-| cells as placed, whole unit | about 108,000 | lane 20,359 x 4 + top TOP_CELLS (before clock tree and hold buffers) | see r02, r06 |
-| setup, slow corner, func | closed on both clocks | lane +60.3 ps, top TOP_WNS (placement, ideal clocks) | open |
-| setup and hold in both modes, both corners | closed | not run | open |
+| cells as placed, whole unit | about 108,000 | 4 x 20,359 + 30,406 = 111,842 at placement, before clock trees and hold buffers (r04, r06) | open until routed |
+| setup, slow corner, func, at placement | within 5% of the period | lane +60.3 ps; top +6.2 ps on clk, +168.1 ps on noc_clk (ideal clocks, r04, r06) | met at placement |
+| setup and hold in both modes, both corners, routed | closed | not run | open |
 | SLVT share of cells | at most 32% | not measured | open |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
@@ -44,7 +46,8 @@ placement on the designed floorplan.
 Open, in the order they come next: top-level scan stitching; clock trees; routing, fill and GDS;
 the hand-off views (LEF, Liberty per corner, netlist, SPEF); the whole `signoff run` at both levels;
 the project's own scripts for flat timing, scan shift simulation, the four-state simulation, SLVT
-share, IR drop and clock-tree slew; coverage; RTL freeze. `signoff/pending` lists what fails now.
+share, IR drop and clock-tree slew; coverage; RTL freeze. No whole sign-off run has been made yet, so
+`signoff/pending` does not exist; the checks that CI runs all pass.
 
 ## Building and testing
 
