@@ -34,7 +34,8 @@ each transfer against the reference model with a scoreboard.
        in a lane.
      - serious
      - The trunk keeps the first coordinate of each B word and sends a row's start word with its
-       first beat. The throughput condition (at most 32 B entries a beat at ``WINDOW`` 8) is stated
+       first beat. The throughput condition (at most four compares a beat, which at ``WINDOW`` 4
+       covers a beat that spans eight B entries) is stated
        with the target.
      - bench run limits (rows that start deep in B), bench run workload (built to the condition)
    * - 3
@@ -43,7 +44,7 @@ each transfer against the reference model with a scoreboard.
        match-vector register.
      - serious
      - The intersector stops when the free entries, less the matches in the vector register, are
-       fewer than ``WINDOW``. The FIFO has 32 entries at ``WINDOW`` 8.
+       fewer than ``WINDOW``. The FIFO has four times ``WINDOW`` entries, 16 at ``WINDOW`` 4.
      - bench run limits (five or more full-match compares into an empty FIFO with ``te_ready`` low)
    * - 4
      - A lane sending one row a cycle saw a one-cycle ``te_ready`` drop a cycle late and sent
@@ -78,8 +79,8 @@ each transfer against the reference model with a scoreboard.
        19,000 cells, so 108,000 synthesized cells would land near 126,000 placed.
      - serious
      - ``WINDOW`` is chosen from the placed count that the first synthesis predicts, and confirmed
-       at the first placement.
-     - runs table, synthesized and placed cell counts
+       at the first placement. The first synthesis chose ``WINDOW`` 4.
+     - runs table, records r02, r04 and r06 (synthesized and placed cell counts)
    * - 8
      - A NoC reset with two fills outstanding reissued only one. The other never completed, and
        the next packet for its context waited for ever.
