@@ -149,7 +149,7 @@ check-floorplan-top: $(TOP)/5_place.odb
 	$(CHECK_FLOORPLAN) --level top --odb $< --utilization $(TOP_UTILIZATION) --max-layer $(TOP_MAX_LAYER) --channel $(TOP_LANE_CHANNEL)
 
 check-floorplan-lane: $(LANE)/5_place.odb
-	$(CHECK_FLOORPLAN) --level lane --odb $< --utilization $(shell sed -n 's/^set utilization *//p' flow/scripts/lane_floorplan.tcl)
+	$(CHECK_FLOORPLAN) --level lane --odb $< --utilization $(LANE_UTILIZATION)
 
 check-floorplan-bad: $(TOP)/5_place.odb
 	@if $(CHECK_FLOORPLAN) --level top --odb $< --utilization $(TOP_UTILIZATION) --max-layer M8 --channel $(TOP_LANE_CHANNEL); then \
