@@ -133,6 +133,7 @@ check-256x128-bad:
 	fi
 
 -include flow/top.mk
+-include flow/checks.mk
 
 # Landing checks
 .PHONY: ci bench check-floorplan-lane-bad

@@ -40,6 +40,11 @@ step floorplan_lane make check-floorplan-lane
 step floorplan_lane_bad make check-floorplan-lane-bad
 step no_256x128 make check-256x128
 step no_256x128_bad make check-256x128-bad
+step reset_x make check-reset-x
+step reset_x_bad make check-reset-x-bad
+step scan_lane make check-scan-lane
+step scan_lane_bad make check-scan-lane-bad
+step slvt_bad make check-slvt-bad
 
 passed=$(grep -l pass "$LOGS"/*.status | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status | wc -l)

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Scan shift simulation of the placed lane netlist in Icarus
+# Usage: check_scan_shift.sh [--swap CHAIN] ODB OUT
+set -uo pipefail
+
+swap=""
+if [[ ${1:-} == --swap ]]; then
+    swap=$2
+    shift 2
+fi
+odb=$1
+out=$2
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+kit_models=$flow_home/platforms/asap7/verilog/stdcell
+mkdir -p "$out"
+
+if [[ ! -f $odb ]]; then
+    echo "check_scan_shift: FAIL ($odb does not exist)"
+    exit 1
+fi
+
+# Netlist and chain trace
+if ! SCAN_ODB=$odb SCAN_OUT=$out SCAN_SWAP=$swap openroad -exit -no_init -threads 1 \
+        scripts/check_scan_shift.tcl > "$out/trace.log" 2>&1 \
+        || ! grep -q '^check_scan_shift: .* scan flops on the chains' "$out/trace.log"; then
+    grep -E 'check_scan_shift|ERROR|Error' "$out/trace.log" | head -20
+    echo "check_scan_shift: FAIL (trace, see $out/trace.log)"
+    exit 1
+fi
+grep '^check_scan_shift' "$out/trace.log"
+
+# Cell models
+# The kit ships Verilog for the RVT cells only. The LVT and SLVT cells have the same
+# function, so their models are the RVT ones under the other suffix.
+rvt_models=("$kit_models"/asap7sc7p5t_*_RVT_TT_*.v "$kit_models/empty.v")
+models=("${rvt_models[@]}")
+for flavour in L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "${rvt_models[@]}" > "$out/cells_$flavour.v"
+    models+=("$out/cells_$flavour.v")
+done
+
+# Chain lengths, and the inversion of each chain, since every SDFH hop inverts (QN only)
+parameters=()
+while read -r chain flops inverters; do
+    parameters+=(-P "ssu_lane_scan_tb.Length$chain=$flops" -P "ssu_lane_scan_tb.Invert$chain=$(((flops + inverters) % 2))")
+done < "$out/chains.txt"
+
+# Compile and shift
+if ! iverilog -g2012 -o "$out/scan.vvp" -s ssu_lane_scan_tb "${parameters[@]}" tests/xcheck/ssu_lane_scan_tb.sv \
+        "$out/netlist.v" model/macros/fakeram_256x64.sv model/macros/fakeram7_64x256.sv "${models[@]}" \
+        > "$out/compile.log" 2>&1; then
+    grep -v -e 'ifnone' -e 'constant selects' "$out/compile.log" | head -20
+    echo "check_scan_shift: FAIL (compile, see $out/compile.log)"
+    exit 1
+fi
+timeout 1200 vvp -n "$out/scan.vvp" > "$out/sim.log" 2>&1
+grep '^SCAN' "$out/sim.log"
+if grep -q '^SCAN FAIL' "$out/sim.log" || ! grep -q '^SCAN PASS' "$out/sim.log"; then
+    echo "check_scan_shift: FAIL (see $out/sim.log)"
+    exit 1
+fi
+echo "check_scan_shift: pass ($odb)"
