@@ -29,25 +29,27 @@ Figures from commit 4ed285e and the runs named in `runs/`.
 | cells as placed, whole unit | about 108,000 | 4 x 20,359 + 30,406 = 111,842 at placement, before clock trees and hold buffers (r04, r06) | open until routed |
 | setup, slow corner, func, at placement | within 5% of the period | lane +60.3 ps; top +6.2 ps on clk, +168.1 ps on noc_clk (ideal clocks, r04, r06) | met at placement |
 | setup and hold in both modes, both corners, routed | closed | not run | open |
-| SLVT share of cells | at most 32% | not measured | open |
+| SLVT share of cells | at most 32% | lane 17.5%, top 0%, unit 12.7% at placement (`make check-slvt`) | met at placement |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
 | static IR drop | 2% per rail (0.6% lane, 1.4% top) | not measured | open |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
+| coverage of the RTL (sign-off bar) | 90% of lines and branches | passes (`signoff run --only coverage` at the top) | met |
 
 ## What is closed and what is open
 
 Closed: the interface specification (`doc/interface.rst`), the plan with floorplan and clocking
 (`doc/plan.rst`), the review table (`doc/design_review.rst`), integration notes, the full RTL of both
 levels at `WINDOW` 4, the reference model and the twelve-run testbench (all runs pass, mutants at
-both levels above the bars), the release kit, constraints for both modes, and both levels through
-placement on the designed floorplan.
+both levels and coverage above the bars), the release kit, constraints for both modes, both levels
+through placement on the designed floorplan, and our own checks of reset X states, the lane's scan
+chains, SLVT share and cells as placed.
 
 Open, in the order they come next: top-level scan stitching; clock trees; routing, fill and GDS;
 the hand-off views (LEF, Liberty per corner, netlist, SPEF); the whole `signoff run` at both levels;
-the project's own scripts for flat timing, scan shift simulation, the four-state simulation, SLVT
-share, IR drop and clock-tree slew; coverage; RTL freeze. No whole sign-off run has been made yet, so
-`signoff/pending` does not exist; the checks that CI runs all pass.
+our own scripts for flat timing, the top's scan shift, IR drop and clock-tree slew; coverage in CI
+and RTL freeze. No whole sign-off run has been made yet, so `signoff/pending` does not exist, and
+every check that CI runs passes.
 
 ## Building and testing
 
@@ -62,6 +64,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
 | `make pictures` | the placement pictures in `runs/` |
+| `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
 
 A stage is rebuilt when the content of its inputs changes. Runs of the flow use 4 threads
 (`NUM_CORES`).
