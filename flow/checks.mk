@@ -6,10 +6,10 @@ CHECKS := build/checks
 CHECK_ODB_PYTHON := openroad -python -exit -no_init
 RESET_X_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-.PHONY: checks check-reset-x check-reset-x-bad check-scan-lane check-scan-lane-bad
+.PHONY: checks check-reset-x check-reset-x-bad check-scan-lane check-scan-lane-bad check-scan-top check-scan-top-bad
 .PHONY: check-slvt check-slvt-bad check-cells check-cells-bad
 
-checks: check-reset-x check-scan-lane check-slvt check-cells
+checks: check-reset-x check-scan-lane check-scan-top check-slvt check-cells
 
 # Four-state reset simulation
 check-reset-x:
@@ -38,6 +38,18 @@ check-scan-lane-bad:
 	  echo "check-scan-lane-bad: the check passed a lane netlist with two scan inputs swapped in chain 2"; exit 1; \
 	else \
 	  echo "check-scan-lane-bad: the check failed a lane netlist with two scan inputs swapped in chain 2, as it must"; \
+	fi
+
+# Scan shift through the placed top
+# The lanes are black boxes in the top's netlist, so only chains 16 to 19 shift here.
+check-scan-top:
+	@scripts/check_scan_shift.sh $(TOP)/5_place.odb $(CHECKS)/scan_top
+
+check-scan-top-bad:
+	@if scripts/check_scan_shift.sh --swap 19 $(TOP)/5_place.odb $(CHECKS)/scan_top_bad; then \
+	  echo "check-scan-top-bad: the check passed a top netlist with two scan inputs swapped in chain 19"; exit 1; \
+	else \
+	  echo "check-scan-top-bad: the check failed a top netlist with two scan inputs swapped in chain 19, as it must"; \
 	fi
 
 # SLVT share, per level and for the unit

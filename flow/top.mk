@@ -1,4 +1,4 @@
-# Top level: ORFS synthesis, then our own floorplan, pin, grid and placement stages
+# Top level: ORFS synthesis, then our own floorplan, pin, grid, scan and placement stages
 
 TOP ?= build/ssu_top
 TOP_CONFIG := flow/top/config.mk
@@ -87,9 +87,10 @@ TOP_ENV := TOP_DIR=$(TOP) KIT_DIR=$(KIT) TOP_SDC=$(TOP_SDC) \
   TOP_UTILIZATION=$(TOP_UTILIZATION) TOP_ASPECT=$(TOP_ASPECT) TOP_LANE_CHANNEL=$(TOP_LANE_CHANNEL) \
   TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER)
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top scan-top place-top
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/4_pdn.odb
+scan-top: $(TOP)/4_scan.odb
 place-top: $(TOP)/5_place.odb
 
 # Synthesis
@@ -134,8 +135,15 @@ $(TOP)/4_pdn.hash: $(TOP)/3_pins.odb flow/scripts/top_pdn.tcl FORCE
 $(TOP)/4_pdn.odb: $(TOP)/4_pdn.hash
 	$(TOP_ENV) $(OPENROAD) flow/scripts/top_pdn.tcl 2>&1 | tee $(TOP)/4_pdn.log | { grep '^top_\|ERROR\|Error' || true; }
 
+# Scan
+$(TOP)/4_scan.hash: $(TOP)/4_pdn.odb flow/scripts/top_scan.tcl FORCE
+	$(call update-hash)
+
+$(TOP)/4_scan.odb: $(TOP)/4_scan.hash
+	$(TOP_ENV) $(OPENROAD) flow/scripts/top_scan.tcl 2>&1 | tee $(TOP)/4_scan.log | { grep '^top_\|ERROR\|Error' || true; }
+
 # Placement
-$(TOP)/5_place.hash: $(TOP)/4_pdn.odb $(TOP_SDC) $(TOP_LIBS) flow/scripts/top_place.tcl FORCE
+$(TOP)/5_place.hash: $(TOP)/4_scan.odb $(TOP_SDC) $(TOP_LIBS) flow/scripts/top_place.tcl FORCE
 	$(call update-hash)
 
 $(TOP)/5_place.odb: $(TOP)/5_place.hash

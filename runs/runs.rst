@@ -12,6 +12,7 @@ r02     ssu_lane    synthesis        \-          \-           \-        \-      
 r03     ssu_top     placement        -134.9      -339.6       not run   not run      not run   549.5 x 275.7             27,763 / 30,549
 r04     ssu_lane    placement        +60.3       0            not run   not run      not run   85.6 x 162.3, W 4         20,190 / 20,359
 r06     ssu_top     placement        +6.2        0            not run   not run      not run   499.0 x 250.6             \- / 30,406
+r07     ssu_top     scan, placement  +2.3        0            not run   not run      not run   499.0 x 250.6             \- / 30,234
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Record r05 is a bench run (the workload's steady window), with no layout.

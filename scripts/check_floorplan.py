@@ -213,7 +213,11 @@ report("layers", supply_layers == {target["supply_layer"]},
 
 # Scan chains
 # A chain runs from scan_in[i] through scan flops (SI in, Q or QN out), buffers, inverters and, at
-# the top, the lanes (scan_in[k] in, scan_out[k] out), to scan_out[i].
+# the top, the lanes (scan_in[k] in, scan_out[k] out), to scan_out[i]. At the top, chain 4l + j is
+# chain j of lane l, and the top's own chains pass no lane.
+FIRST_STAGE = re.compile(r"sync\.stage\\?\[")
+
+
 def driven(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
 
@@ -235,38 +239,47 @@ def next_hop(net):
         seen.add(current.getId())
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
-                return "end", bterm.getName()
+                return "end", bterm.getName(), None
         sinks = driven(current)
         for iterm in sinks:
             if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(iterm.getInst().getMaster().getName()):
-                return "flop", output_of(iterm.getInst())
+                return "flop", output_of(iterm.getInst()), iterm.getInst()
         for iterm in sinks:
             pin = iterm.getMTerm().getName()
             if iterm.getInst().getMaster().isBlock() and pin.startswith("scan_in"):
-                return "block", output_of(iterm.getInst(), pin.replace("scan_in", "scan_out"))
+                return "block", output_of(iterm.getInst(), pin.replace("scan_in", "scan_out")), iterm.getInst()
         for iterm in sinks:
             if re.match(r"^(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
                 frontier.append(output_of(iterm.getInst()))
-    return None, None
+    return None, None, None
 
 
 def trace(bterm):
-    net, flops = bterm.getNet(), 0
+    net, flops, blocks, last = bterm.getNet(), 0, [], None
     for _ in range(len(scan_flops) + 2 * len(macros) + 1):
-        kind, following = next_hop(net)
+        kind, following, inst = next_hop(net)
         if kind == "end":
-            return following, flops
+            return following, flops, blocks, last
         if kind is None:
             break
-        flops += kind == "flop"
+        if kind == "flop":
+            flops += 1
+            last = inst
+        else:
+            blocks.append(inst.getName())
+            last = None
         net = following
-    return None, flops
+    return None, flops, blocks, last
 
 
-scan_ins = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
-                  key=lambda bterm: int(re.sub(r"\D", "", bterm.getName())))
+def chain_index(bterm):
+    return int(re.sub(r"\D", "", bterm.getName()))
+
+
+scan_ins = sorted((bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")), key=chain_index)
 scan_flops = [inst for inst in logic if SCAN_FLOP.match(inst.getMaster().getName())]
 plain_flops = [inst for inst in logic if SEQUENTIAL.match(inst.getMaster().getName()) and not SCAN_FLOP.match(inst.getMaster().getName())]
+lane_chains = TARGETS["lane"]["chains"]
 if not scan_flops:
     print(f"check_floorplan: note  scan           no scan flops yet, chains not judged ({len(plain_flops)} plain flops)")
 else:
@@ -274,12 +287,24 @@ else:
     report("scan", not plain_flops, f"{len(plain_flops)} flops without scan" + (f" ({plain_flops[0].getName()})" if plain_flops else ""))
     lengths, on_chains = [], 0
     for bterm in scan_ins:
-        end, flops = trace(bterm)
+        end, flops, blocks, last = trace(bterm)
         wanted = bterm.getName().replace("scan_in", "scan_out")
-        report("scan", end == wanted, f"{bterm.getName()} reaches {end or 'no scan output'} through {flops} flops of this level")
+        index = chain_index(bterm)
+        if arguments.level == "top" and index < LANES * lane_chains:
+            lane = index // lane_chains
+            route_ok = len(blocks) == 1 and re.sub(r"\D", "", blocks[0])[-1:] == str(lane)
+        else:
+            route_ok = not blocks
+        ends_on_stage = last is not None and FIRST_STAGE.search(last.getName()) is not None
+        report("scan", end == wanted and route_ok and not ends_on_stage,
+               f"{bterm.getName()} reaches {end or 'no scan output'} through "
+               + " and ".join(([f"{flops} flops of this level"] if flops or not blocks else []) + blocks)
+               + (f", ends on synchronizer stage {last.getName()}" if ends_on_stage else ""))
         lengths.append(flops)
         on_chains += flops
-    report("scan", on_chains == len(scan_flops), f"{on_chains} of {len(scan_flops)} scan flops on the chains, lengths {min(lengths)} to {max(lengths)}")
+    own = [length for length in lengths if length]
+    report("scan", on_chains == len(scan_flops),
+           f"{on_chains} of {len(scan_flops)} scan flops on the chains, lengths {min(own or [0])} to {max(own or [0])}")
 
 if failures:
     print(f"check_floorplan: {len(failures)} checks failed ({', '.join(sorted(set(failures)))})")

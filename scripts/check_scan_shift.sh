@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of the placed lane netlist in Icarus
+# Scan shift simulation of a placed lane or top netlist in Icarus
 # Usage: check_scan_shift.sh [--swap CHAIN] ODB OUT
 set -uo pipefail
 
@@ -29,6 +29,24 @@ if ! SCAN_ODB=$odb SCAN_OUT=$out SCAN_SWAP=$swap openroad -exit -no_init -thread
 fi
 grep '^check_scan_shift' "$out/trace.log"
 
+# Bench and macro models by level
+# At the top the lanes are black boxes, so only the top's own chains shift.
+design=$(sed -n 's/^check_scan_shift: design //p' "$out/trace.log")
+case $design in
+    ssu_lane)
+        bench=ssu_lane_scan_tb
+        sources=(tests/xcheck/ssu_lane_scan_tb.sv model/macros/fakeram_256x64.sv model/macros/fakeram7_64x256.sv)
+        ;;
+    ssu_top)
+        bench=ssu_top_scan_tb
+        sources=(tests/xcheck/ssu_top_scan_tb.sv model/macros/fakeregfile_128x64.sv "$out/blackboxes.v")
+        ;;
+    *)
+        echo "check_scan_shift: FAIL (no bench for design '$design')"
+        exit 1
+        ;;
+esac
+
 # Cell models
 # The kit ships Verilog for the RVT cells only. The LVT and SLVT cells have the same
 # function, so their models are the RVT ones under the other suffix.
@@ -42,12 +60,11 @@ done
 # Chain lengths, and the inversion of each chain, since every SDFH hop inverts (QN only)
 parameters=()
 while read -r chain flops inverters; do
-    parameters+=(-P "ssu_lane_scan_tb.Length$chain=$flops" -P "ssu_lane_scan_tb.Invert$chain=$(((flops + inverters) % 2))")
+    parameters+=(-P "$bench.Length$chain=$flops" -P "$bench.Invert$chain=$(((flops + inverters) % 2))")
 done < "$out/chains.txt"
 
 # Compile and shift
-if ! iverilog -g2012 -o "$out/scan.vvp" -s ssu_lane_scan_tb "${parameters[@]}" tests/xcheck/ssu_lane_scan_tb.sv \
-        "$out/netlist.v" model/macros/fakeram_256x64.sv model/macros/fakeram7_64x256.sv "${models[@]}" \
+if ! iverilog -g2012 -o "$out/scan.vvp" -s "$bench" "${parameters[@]}" "${sources[@]}" "$out/netlist.v" "${models[@]}" \
         > "$out/compile.log" 2>&1; then
     grep -v -e 'ifnone' -e 'constant selects' "$out/compile.log" | head -20
     echo "check_scan_shift: FAIL (compile, see $out/compile.log)"

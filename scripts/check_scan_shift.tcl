@@ -1,33 +1,48 @@
-# Trace the scan chains of a placed lane and write its netlist
+# Trace the scan chains of a placed lane or top and write its netlist
 set out $::env(SCAN_OUT)
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
+puts "check_scan_shift: design [$block getName]"
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
 
 # Trace
 # Each chain is walked back from scan_out[k] to scan_in[k]. Placement may have put buffers
-# or inverters on the chain nets, so both are passed and the inverters counted.
+# or inverters on the chain nets, so both are passed and the inverters counted. A chain that
+# leaves a hardened block (the lanes at the top) is that block's own and is not shifted here.
+set ports [lmap bterm [$block getBTerms] {
+  expr {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain] ? [list $chain $bterm] : [continue]}
+}]
 set chains [open $out/chains.txt w]
 set traced 0
-for {set chain 0} {$chain < 4} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+foreach entry [lsort -integer -index 0 $ports] {
+  lassign $entry chain bterm
+  set net [$bterm getNet]
   set flops {}
   set inverters 0
+  set block_name ""
   while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
-      set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-      if {"scan_in\[$chain\]" ni $ports} {
+      set names [lmap port [$net getBTerms] {$port getName}]
+      if {"scan_in\[$chain\]" ni $names} {
         error "check_scan_shift: chain $chain ends on net [$net getName] without a driver"
       }
       break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set block_name [$inst getName]
+      break
+    }
     switch -glob $master {
       SDF* {
         lappend flops [$inst getName]
@@ -47,6 +62,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
     if {[llength $flops] > 100000} {
       error "check_scan_shift: chain $chain does not end"
     }
+  }
+  if {$block_name ne ""} {
+    puts [format "check_scan_shift: chain %d leaves %s, not shifted at this level" $chain $block_name]
+    continue
   }
   set flops [lreverse $flops]
   set chain_flops($chain) $flops
@@ -79,5 +98,36 @@ if {[info exists ::env(SCAN_SWAP)] && $::env(SCAN_SWAP) ne ""} {
   $second connect $first_net
   puts "check_scan_shift: SI nets of [lindex $flops 10] and [lindex $flops 20] swapped"
 }
+
+# Black boxes for our own hardened blocks, with ports only
+set boxes [open $out/blackboxes.v w]
+set written {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match ssu_* [$master getName]] || [$master getName] in $written} {
+    continue
+  }
+  lappend written [$master getName]
+  set widths [dict create]
+  set directions [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set index -1
+    if {![regexp {^(.*)\[(\d+)\]$} [$mterm getName] -> name index]} {
+      set name [$mterm getName]
+    }
+    dict set directions $name [string tolower [$mterm getIoType]]
+    dict set widths $name [expr {max($index, [dict exists $widths $name] ? [dict get $widths $name] : -1)}]
+  }
+  puts $boxes "module [$master getName] ([join [dict keys $widths] {, }]);"
+  dict for {name highest} $widths {
+    set range [expr {$highest >= 0 ? "\[$highest:0\] " : ""}]
+    puts $boxes "  [dict get $directions $name] ${range}$name;"
+  }
+  puts $boxes "endmodule"
+}
+close $boxes
 
 write_verilog $out/netlist.v

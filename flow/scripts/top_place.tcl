@@ -1,6 +1,6 @@
 # Top placement: global placement, electrical repair, legalization
 set top_dir $::env(TOP_DIR)
-read_db $top_dir/4_pdn.odb
+read_db $top_dir/4_scan.odb
 source $::env(KIT_DIR)/liberty_suppressions.tcl
 foreach lib $::env(TOP_LIBS) {
   read_liberty $lib

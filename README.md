@@ -26,10 +26,10 @@ Figures from commit 4ed285e and the runs named in `runs/`.
 | throughput, beats taken per 1000 cycles | at least 1000 | 1000 (bench run workload) | met on RTL |
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench run workload) | met on RTL |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench run latency) | met on RTL |
-| cells as placed, whole unit | about 108,000 | 4 x 20,359 + 30,406 = 111,842 at placement, before clock trees and hold buffers (r04, r06) | open until routed |
-| setup, slow corner, func, at placement | within 5% of the period | lane +60.3 ps; top +6.2 ps on clk, +168.1 ps on noc_clk (ideal clocks, r04, r06) | met at placement |
+| cells as placed, whole unit | about 108,000 | 4 x 20,359 + 30,234 = 111,670 at placement with scan, before clock trees and hold buffers (r04, r07) | open until routed |
+| setup, slow corner, func, at placement | within 5% of the period | lane +60.3 ps; top +2.3 ps on clk, +152.7 ps on noc_clk (ideal clocks, with scan, r04, r07) | met at placement |
 | setup and hold in both modes, both corners, routed | closed | not run | open |
-| SLVT share of cells | at most 32% | lane 17.5%, top 0%, unit 12.7% at placement (`make check-slvt`) | met at placement |
+| SLVT share of cells | at most 32% | lane 17.5%, top 0%, unit 12.8% at placement (`make check-slvt`) | met at placement |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
 | static IR drop | 2% per rail (0.6% lane, 1.4% top) | not measured | open |
@@ -42,12 +42,12 @@ Closed: the interface specification (`doc/interface.rst`), the plan with floorpl
 (`doc/plan.rst`), the review table (`doc/design_review.rst`), integration notes, the full RTL of both
 levels at `WINDOW` 4, the reference model and the twelve-run testbench (all runs pass, mutants at
 both levels and coverage above the bars), the release kit, constraints for both modes, both levels
-through placement on the designed floorplan, and our own checks of reset X states, the lane's scan
-chains, SLVT share and cells as placed.
+through placement on the designed floorplan with all 20 scan chains stitched, and our own checks of
+reset X states, scan shift through the placed chains, SLVT share and cells as placed.
 
-Open, in the order they come next: top-level scan stitching; clock trees; routing, fill and GDS;
+Open, in the order they come next: clock trees; routing, fill and GDS;
 the hand-off views (LEF, Liberty per corner, netlist, SPEF); the whole `signoff run` at both levels;
-our own scripts for flat timing, the top's scan shift, IR drop and clock-tree slew; coverage in CI
+our own scripts for flat timing, IR drop and clock-tree slew; coverage in CI
 and RTL freeze. No whole sign-off run has been made yet, so `signoff/pending` does not exist, and
 every check that CI runs passes.
 
