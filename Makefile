@@ -134,6 +134,7 @@ check-256x128-bad:
 
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/lane_backend.mk
 
 # Landing checks
 .PHONY: ci bench check-floorplan-lane-bad

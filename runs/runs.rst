@@ -2,7 +2,8 @@ Runs
 ====
 
 Placement runs use ideal clocks and placement parasitics at the slow corner, in functional mode.
-No run has reached clock tree synthesis or routing, so hold, overflow and DRC are not measured yet.
+Only record r08 reached the clock tree and global routing; its detailed routing was stopped before
+it converged.
 
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 record  level       stage reached    WNS (ps)    TNS (ps)     hold      overflow     DRC       area (um)                 cells (synth/plc)
@@ -13,6 +14,9 @@ r03     ssu_top     placement        -134.9      -339.6       not run   not run 
 r04     ssu_lane    placement        +60.3       0            not run   not run      not run   85.6 x 162.3, W 4         20,190 / 20,359
 r06     ssu_top     placement        +6.2        0            not run   not run      not run   499.0 x 250.6             \- / 30,406
 r07     ssu_top     scan, placement  +2.3        0            not run   not run      not run   499.0 x 250.6             \- / 30,234
+r08     ssu_lane    global route     +3.8        0            -8.0 FF   0            1,000 *   85.6 x 162.3              \- / 24,009
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Record r05 is a bench run (the workload's steady window), with no layout.
+
+\* router markers when the detailed router was stopped, not a DRC deck's count.

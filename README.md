@@ -19,7 +19,7 @@ routing, GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures from commit 4ed285e and the runs named in `runs/`.
+Figures come from the runs named in `runs/`, made at commit d66870d (the RTL is unchanged since 4ed285e).
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -45,7 +45,8 @@ both levels and coverage above the bars), the release kit, constraints for both 
 through placement on the designed floorplan with all 20 scan chains stitched, and our own checks of
 reset X states, scan shift through the placed chains, SLVT share and cells as placed.
 
-Open, in the order they come next: clock trees; routing, fill and GDS;
+Open, in the order they come next: clock trees (the lane's is built, with hold still 8 ps short at
+the fast corner, record r08), the top's; routing (the lane's first detailed route was stopped at 1,000 markers), fill and GDS;
 the hand-off views (LEF, Liberty per corner, netlist, SPEF); the whole `signoff run` at both levels;
 our own scripts for flat timing, IR drop and clock-tree slew; coverage in CI
 and RTL freeze. No whole sign-off run has been made yet, so `signoff/pending` does not exist, and
@@ -62,6 +63,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make bench` | lock, design and the twelve bench runs of the top |
 | `make kit` | the release kit under `build/kit/asap7`, without `fakeram_256x128` |
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
+| `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages (routing does not converge yet) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
 | `make pictures` | the placement pictures in `runs/` |
 | `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
