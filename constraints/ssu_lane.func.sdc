@@ -41,36 +41,39 @@ source /opt/signoff/sdc.tcl
 # The tensor-engine registers stand under interleaved pins, so lane 0 reaches the east end of the
 # edge and lane 3 the west end, about 500 um (250 ps) of wire and a merge into the queue. The top
 # gets 650 ps of each output and the lane keeps 320 ps from its registers to the pins.
+# For hold, every input comes from a top register that is balanced with the lane's registers and has
+# at least 25 ps of clock to output at the fast corner, so the lane counts on 25 ps from outside. Flat
+# timing across the two levels checks the real figure.
 set outside [at_mean_arrival clk]
 
 # beat bus from the trunk
 set beat_inputs [get_ports {beat_valid beat_kind beat_first beat_last beat_context beat_word* beat_data*}]
 set_input_delay {*}$outside -max 600 $beat_inputs
-set_input_delay {*}$outside -min 0 $beat_inputs
+set_input_delay {*}$outside -min 25 $beat_inputs
 set_output_delay {*}$outside -max 650 [get_ports beat_credit]
 set_output_delay {*}$outside -min 0 [get_ports beat_credit]
 
 # fill bus and context status
 set fill_inputs [get_ports {fill_valid fill_context fill_row* fill_data* ctx_ready* ctx_error*}]
 set_input_delay {*}$outside -max 600 $fill_inputs
-set_input_delay {*}$outside -min 0 $fill_inputs
+set_input_delay {*}$outside -min 25 $fill_inputs
 
 # gathered rows to the tensor-engine queues
 set row_outputs [get_ports {out_valid out_last out_err out_context out_data*}]
 set_output_delay {*}$outside -max 650 $row_outputs
 set_output_delay {*}$outside -min 0 $row_outputs
 set_input_delay {*}$outside -max 600 [get_ports out_credit]
-set_input_delay {*}$outside -min 0 [get_ports out_credit]
+set_input_delay {*}$outside -min 25 [get_ports out_credit]
 
 # reset from the top's reset register
 set_input_delay {*}$outside -max 800 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # scan ports
 # With scan_en low a scan port carries no functional data, but the scan input of a chain's first
 # flop is still a timing endpoint and the last flop still drives scan_out. A false path would leave
 # that endpoint unconstrained, so the ports are timed like any other, with half the cycle outside.
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 25 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -246,8 +246,10 @@ registers. The lane's rules are:
   gather sends nothing of a context before its ``ctx_ready`` is high after the input register, and
   sets ``out_err`` from ``ctx_error``.
 * The top's queue holds 8 rows and the lane starts with 8 output credits, which keeps the queue
-  from overflowing. The loop from a row leaving the queue to the row that its credit releases is
-  about five edges, and 8 credits cover it at one row a cycle.
+  from overflowing. The loop from a row leaving the queue to the row that its credit releases runs
+  through the top's credit register, the lane's input register, the credit count, the pop, the
+  dense read and both output registers, and 8 credits cover it at one row a cycle. With 7 rows and
+  7 credits the sustained workload lost one cycle in 517 (record r09), so the queue cannot shrink.
 * A row is finished when its transfer with ``out_last`` leaves the lane. ``ssu_ctx`` counts these
   per context with ``out_context``.
 

@@ -11,22 +11,23 @@ name = "shift"
 sdc = ["constraints/ssu_lane.shift.sdc"]
 
 # Port budgets at the lane's edge, the lane's share of the top's register-to-register paths
-# (derived in the lane's functional constraints)
+# (derived in the lane's functional constraints). Every input keeps 25 ps of hold from the top's
+# launching register.
 [[timing.port]]
 name = ["beat_*", "fill_*", "ctx_*", "out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.025, 0.6]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.025, 0.8]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
@@ -40,12 +41,31 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
+# built views, on the release kit
+[files]
+synth = "build/ssu_lane/1_synth.v"
+odb = "build/ssu_lane/8_final.odb"
+gds = "build/ssu_lane/8_final.gds"
+
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
 [[macro]]
 name = "fakeram7_64x256"
+lef = "build/kit/asap7/lef/fakeram7_64x256.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram7_64x256.lib"
 model = ["model/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["model/macros/fakeram_256x64.sv"]
 
 # used only by the top's bench, in which the lane is tested where it stands

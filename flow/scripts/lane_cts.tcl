@@ -41,15 +41,10 @@ proc count_cells {block} {
   return $cells
 }
 
-proc is_register_clock {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]}]
-}
-
 # SRAM clock pins off the tree
-# The tree builder puts macros on a tree of their own, which clocks them well
-# ahead of the registers and costs hold buffers on every SRAM input. We take
-# their clock pins off here and hang them on the register tree afterwards.
+# The tree builder puts macros on a tree of its own, with an arrival we do not
+# choose. We take their clock pins off here and give each a chain of its own
+# once the register tree stands.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -57,7 +52,6 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm clk]
   lappend sram_clocks $iterm
-  set sram_clock_net [$iterm getNet]
   $iterm disconnect
 }
 
@@ -68,17 +62,6 @@ set cells_before [count_cells $block]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set cells_tree [count_cells $block]
-
-proc tree_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $net
-}
 
 proc rise_arrival {pin} {
   sta::worst_slack_cmd max
@@ -91,88 +74,181 @@ proc rise_arrival {pin} {
   return [sta::time_sta_ui $latest]
 }
 
-# SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own at its clock pin. The free-clock leaf
-# nearest to it can be 90 um off, across the gated flops, so we try the nets
-# from that leaf up to the root and keep the one that puts the SRAM closest
-# to the leaf's own flops at the slow corner. Each step up clocks the SRAM
-# earlier, so the search stops once it is early.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  if {[tree_root $input] ne $sram_clock_net} {
-    continue
-  }
-  set register ""
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[is_register_clock $load]} {
-      set register $load
-      break
-    }
-  }
-  if {$register ne ""} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $x $y $inst $register]
-  }
-}
-if {![llength $leaves]} {
-  error "lane_cts: no leaf buffer found for the SRAM clocks"
-}
-
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y inst register
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  lassign $best x y leaf register
 
+# SRAM clocks from the root
+# Each SRAM gets a buffer chain of its own from the clock port, so that it is
+# clocked a fixed time ahead of the registers. The macros ask for 50 ps of
+# hold on every input, and an early clock meets it without delay cells. Their
+# address paths have 45 ps or more of setup slack after the tree, which is
+# what the early clock costs them. Tapping the register tree near a macro
+# instead loaded a high branch with 80 um of wire and made 500 flops late.
+set sram_early 40.0
+set register_mean [mean_clock_arrival clk slow]
+set sram_target [expr {$register_mean - $sram_early}]
+set root_net [$block findNet clk]
+set port_box [[lindex [$root_net getBTerms] 0] getBBox]
+set root_x [$port_box xCenter]
+set root_y [expr {[$port_box yMax] + round(2 * $dbu)}]
+set clock_buffer BUFx12_ASAP7_75t_L
+
+foreach iterm $sram_clocks {
   set sram [[$iterm getInst] getName]
   set suffix [regsub -all {[^A-Za-z0-9]+} $sram _]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$suffix]
-  set net [odb::dbNet_create $block clknet_sram_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-
-  estimate_parasitics -placement
-  set target [rise_arrival [sta::find_pin [[$register getInst] getName]/CLK]]
-  set sram_pin [sta::find_pin $sram/clk]
-  set chosen ""
-  set chosen_error 0
-  set source [[$leaf findITerm A] getNet]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set chain {}
+  set source $root_net
   while {1} {
+    set index [llength $chain]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_sram_${suffix}_$index]
+    set net [odb::dbNet_create $block clknet_sram_${suffix}_$index]
+    $net setSigType CLOCK
     [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
-    set late [expr {[rise_arrival $sram_pin] - $target}]
-    if {$chosen eq "" || abs($late) < $chosen_error} {
-      set chosen $source
-      set chosen_error [expr {abs($late)}]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend chain $buffer
+    set source $net
+
+    # buffers spread evenly along the L from the port to the pin
+    set count [llength $chain]
+    for {set step 0} {$step < $count} {incr step} {
+      set fraction [expr {($step + 1.0) / $count}]
+      set length [expr {abs($pin_x - $root_x) + abs($pin_y - $root_y)}]
+      set along [expr {$fraction * $length}]
+      set rise [expr {abs($pin_y - $root_y)}]
+      if {$along <= $rise} {
+        set x $root_x
+        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}]
+        set y $pin_y
+      }
+      [lindex $chain $step] setLocation [expr {round($x)}] [expr {round($y)}]
+      [lindex $chain $step] setPlacementStatus PLACED
     }
-    set driver [$source getFirstOutput]
-    if {$late <= 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    estimate_parasitics -placement
+    set arrival [rise_arrival [sta::find_pin $sram/clk]]
+    if {$arrival >= $sram_target || $count >= 16} {
       break
     }
-    [$buffer findITerm A] disconnect
-    set source [[[$driver getInst] findITerm A] getNet]
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $chosen
-  puts [format "lane_cts: %s/clk from %s on %s, %.1f ps off the flops of %s (%.1f um away)" $sram [$buffer getName] \
-    [$chosen getName] $chosen_error [$leaf getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "lane_cts: %s/clk through %d buffers at %.1f ps, target %.1f ps (registers %.1f ps) at the slow corner" \
+    $sram [llength $chain] $arrival $sram_target $register_mean]
+}
+
+# Scan chains in clock-leaf order
+# Chains were stitched from a rough placement, so neighbours in a chain often
+# hang on different leaves of the tree and every such hop needs hold buffers.
+# Within each chain we keep the order of its flops but take them leaf by leaf,
+# the leaves in the order in which the chain first reaches them.
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      return [list $inst $net]
+    }
+    if {[string match BUF* [[$inst getMaster] getName]] && $pin eq "A"} {
+      set found [scan_next [[$inst findITerm Y] getNet]]
+      if {[llength $found]} {
+        return $found
+      }
+    }
+  }
+  return {}
+}
+
+set hops_before 0
+set hops_after 0
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} {
+    continue
+  }
+  set order {}
+  set found [scan_next [$port getNet]]
+  lassign $found flop head_net
+  while {[llength $found]} {
+    lassign $found flop
+    lappend order $flop
+    set found [scan_next [[$flop findITerm QN] getNet]]
+  }
+  set last_net [[[lindex $order end] findITerm QN] getNet]
+
+  set leaves {}
+  foreach flop $order {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set reordered [concat {*}[dict values $leaves]]
+
+  set previous ""
+  foreach flop $order {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops_before
+    }
+    set previous $leaf
+  }
+
+  # Restitch, the chain's ends on the same nets as before
+  set tail_loads [lmap iterm [$last_net getITerms] {
+    expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI" ? [continue] : $iterm}
+  }]
+  set previous_net $head_net
+  foreach flop $reordered {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+  }
+  if {$previous_net ne $last_net} {
+    foreach iterm $tail_loads {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [string match scan* [[[[$iterm getInst] findITerm Y] getNet] getName]]} {
+        $iterm disconnect
+        $iterm connect $previous_net
+      }
+    }
+    foreach bterm [$last_net getBTerms] {
+      $bterm disconnect
+      $bterm connect $previous_net
+    }
+  }
+
+  set previous ""
+  foreach flop $reordered {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops_after
+    }
+    set previous $leaf
+  }
+  puts [format "lane_cts: scan chain %d, %d flops on %d leaves" $chain [llength $reordered] [dict size $leaves]]
+}
+puts "lane_cts: scan hops between leaves, $hops_before before and $hops_after after reordering"
+
+# Buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && ![llength [$out getBTerms]])} {
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
 }
 
 estimate_parasitics -placement
@@ -194,14 +270,13 @@ foreach corner {slow fast} {
 }
 
 # Setup, then hold
-# Sign-off times hold on extracted wires, one corner at a time, and the
-# SRAM inputs already ask for about 50 ps of hold, so we leave 20 ps over.
+# The SRAMs are clocked ahead of the registers, so their 50 ps of hold is met
+# without delay cells. A margin of 20 ps put a buffer on almost every scan
+# input, whose natural slack at the fast corner is 15 to 20 ps, so we keep
+# 8 ps here and repair again on global-route parasitics.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set cells_setup [count_cells $block]
-# The repair stops improving at about 2,000 buffers and then adds more
-# without gain, stuck on scan inputs fed by a QN that also drives logic. We
-# cap it at 11% of the cells and let it stop there (RSZ-0060).
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 11 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 11 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -256,5 +331,11 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 20 -format end
+
+set insertion [open $lane_dir/clock_insertion.txt w]
+foreach corner {slow fast} {
+  puts $insertion [format "%s %.1f" $corner [mean_clock_arrival clk $corner]]
+}
+close $insertion
 
 write_db $lane_dir/6_cts.odb

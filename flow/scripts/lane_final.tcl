@@ -50,14 +50,19 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $lane_dir/8_fi
 # Timing on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $lane_dir/8_final.spef
 foreach corner {slow fast} {
   puts [format "lane_final: extracted, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
 }
+# Insertion delay for the top's tree
+set insertion [open $lane_dir/clock_insertion.txt w]
 foreach corner {slow fast} {
   puts [format "lane_final: mean clock insertion %.1f ps at the %s corner" [mean_clock_arrival clk $corner] $corner]
+  puts $insertion [format "%s %.1f" $corner [mean_clock_arrival clk $corner]]
   report_clock_latency -clocks clk -scenes $corner -digits 1
 }
+close $insertion
 report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -digits 1

@@ -40,6 +40,14 @@ global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -p
 # Electrical repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# Scan enable tree
+# Both modes hold scan_en by case analysis, so repair_design takes it for a
+# constant and leaves its 3,800 loads on one net. We lift the case analysis
+# for one more repair, which buffers that net, and set it again.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

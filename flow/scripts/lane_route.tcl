@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment M4-$::env(LANE_MAX_LAYER) 0.15
 # Global route
 set start [clock seconds]
 pin_access
-tee -variable grt_log {global_route -congestion_iterations 30 -congestion_report_file $lane_dir/7_congestion.rpt -allow_congestion -verbose}
+tee -variable grt_log [list global_route -congestion_iterations 30 -congestion_report_file $lane_dir/7_congestion.rpt -allow_congestion -verbose]
 set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $grt_log]
 if {![llength $totals]} {
   error "lane_route: no overflow total in the global router's report"
@@ -37,13 +37,31 @@ if {$overflow > 0} {
   error "lane_route: global route overflows by $overflow"
 }
 
-# Timing at global route
+# Timing at global route, then repair on its parasitics
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   puts [format "lane_route: at global route, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
 }
+set_dont_use $::env(LANE_DONT_USE)
+repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "lane_route: hold repair stopped at its buffer cap"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $lane_dir/7_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "lane_route: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+write_db $lane_dir/7_global_route.odb
 
 # Detailed route
 set start [clock seconds]
