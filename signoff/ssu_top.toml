@@ -1,4 +1,4 @@
-include = "signoff/ssu_top.limits.toml"
+include = ["signoff/ssu_top.limits.toml", "signoff/ssu_top.bumps.toml"]
 design = "designs/ssu_top.json"
 patience = 4
 
@@ -17,21 +17,45 @@ modes = ["func"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
+# built views, on the release kit
+[files]
+synth = "build/ssu_top/1_synth.v"
+odb = "build/ssu_top/8_final.odb"
+gds = "build/ssu_top/8_final.gds"
+
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["build/kit/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "build/kit/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "build/kit/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lef = "build/kit/asap7/lef/fakeram7_64x256.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram7_64x256.lib"
 model = ["model/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/kit/asap7/lef/fakeram_256x64.lef"
+lib = "build/kit/asap7/lib/NLDM/fakeram_256x64.lib"
 model = ["model/macros/fakeram_256x64.sv"]
 
 # the hardened lane, placed four times; its views come from its own level
 [[macro]]
 name = "ssu_lane"
+lef = "build/ssu_top/lane/ssu_lane.lef"
+gds = "build/ssu_lane/8_final.gds"
+lib = { slow = "build/ssu_top/lane/ssu_lane_slow.lib", typical = "build/ssu_top/lane/ssu_lane_typical.lib", fast = "build/ssu_top/lane/ssu_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
