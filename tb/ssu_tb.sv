@@ -51,6 +51,7 @@ package ssu_tb_pkg;
     bit           in_b[int];
     entry_queue_t rows[$];
     int           event_compares[$];
+    bit           ends_on_match[int];
     fiber_item    row_items[$];
     ssu_tile      tile;
 
@@ -1302,7 +1303,7 @@ module ssu_tb;
     int        mismatches = 0;
     int        even[$];
 
-    max_cycles = 20000;
+    max_cycles = 30000;
     latency_min = 10;
     latency_max = 10;
 
@@ -1327,6 +1328,21 @@ module ssu_tb;
     timed_row(plan, empty_row(), 1);
     timed_row(plan, listed_row('{201, 203, 205, 207, 209, 211, 213, 215, 217, 219, 221, 223, 225, 227, 229, 231, 240}), 7);
     timed_row(plan, listed_row('{6}), 1);
+
+    // In these rows the lane still has matches of the row to send when the row closes, so no
+    // match goes out early and te_last must sit on the last match. The last pattern closes in
+    // the drain at the end of B. Every lane gets each pattern once.
+    for (int copy = 0; copy < LANES; copy++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        case ((lane + copy) % LANES)
+          0: timed_row(plan, listed_row('{0, 2, 4, 6, 7}), 1);
+          1: timed_row(plan, listed_row('{0, 2, 4, 7}), 1);
+          2: timed_row(plan, listed_row('{200, 202, 204, 206, 207}), 2);
+          default: timed_row(plan, listed_row('{504, 506, 508, 511}), 2);
+        endcase
+        plan.ends_on_match[plan.rows.size() - 1] = 1'b1;
+      end
+    end
     plans.push_back(plan);
 
     plan = new_plan(40'h00_0200_4000, 4'b0100, 1'b1);
@@ -1367,6 +1383,42 @@ module ssu_tb;
     timed_row(plan, listed_row('{10, 12, 14, 16, 30, 32, 34, 36}), 1);
     plans.push_back(plan);
 
+    // B of three entries, so the B window starts with a pad in its last place. The first compare
+    // drops two B entries and the second drops the last, which ends B with 31 and 35 still in the
+    // window. The rest of the row then goes in the drain, and it closes in compare 3.
+    plan = new_plan(40'h00_0300_8000, 4'hF, 1'b1);
+    listed_b(plan, '{10, 20, 30});
+    timed_row(plan, listed_row('{20}), 1);
+    for (int lane = 0; lane < LANES; lane++) timed_row(plan, listed_row('{5, 12, 25, 28, 31, 35}), 3);
+    plans.push_back(plan);
+
+    // Rows without a match that run past the end of a B fiber of 100 entries, whose last word is
+    // half full. Each closes in the drain, in the compare that the model gives.
+    plan = new_plan(40'h00_0301_0000, 4'hF, 1'b1);
+    spread_b(plan, 100, 50, 1, 9);
+    timed_row(plan, listed_row('{int'(plan.b_coord[0])}), 1);
+    for (int r = 0; r < 16; r++) begin
+      int_queue_t free;
+      int         coords[$];
+      int         count;
+      free = free_coords(plan, int'(plan.b_coord[stim.range(40, 90)]), int'(plan.b_coord[99]) + 100);
+      count = stim.range(8, 40);
+      for (int i = 0; i < count && i < free.size(); i++) coords.push_back(free[i]);
+      coords.sort();
+      timed_row(plan, listed_row(coords), 0);
+    end
+    plans.push_back(plan);
+
+    // B of six entries, so the B view holds two pads after the first compare. B ends in compare 2,
+    // and the drain then takes the row's two beats in compares 3 and 4.
+    plan = new_plan(40'h00_0300_C000, 4'hF, 1'b0);
+    listed_b(plan, '{10, 20, 30, 40, 50, 60});
+    timed_row(plan, listed_row('{20}), 1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      timed_row(plan, listed_row('{5, 15, 25, 45, 55, 65, 66, 67, 68, 69, 70, 71, 72, 73, 74, 75}), 4);
+    end
+    plans.push_back(plan);
+
     // One row at a time into an idle unit. The first row of each tile waits for its fill and is
     // not timed.
     foreach (plans[n]) begin
@@ -1375,11 +1427,17 @@ module ssu_tb;
       foreach (plans[n].rows[r]) begin
         fiber_item item;
         ssu_row    row;
+        int        empty_before;
+        empty_before = empty_transfers;
         item = queue_row(plans[n], r);
         wait_row(item);
         wait_cycles(40);
         row = item.row;
-        if (row.event_compare() != plans[n].event_compares[r]) begin
+        if (plans[n].ends_on_match.exists(r) && empty_transfers != empty_before) begin
+          fail($sformatf("tile %0d row %0d on lane %0d: empty transfer after %0d matches, expected te_last on the last match",
+                         n, r, row.lane, row.match_list.size()));
+        end
+        if (plans[n].event_compares[r] > 0 && row.event_compare() != plans[n].event_compares[r]) begin
           fail($sformatf("tile %0d row %0d: the model puts the first event in compare %0d, worked out as %0d", n, r,
                          row.event_compare(), plans[n].event_compares[r]));
         end
@@ -1399,6 +1457,79 @@ module ssu_tb;
     if (mismatches > 0) fail($sformatf("%0d rows differ from the model's latency", mismatches));
     if (plans[4].row_items[1].row.closing_compare != 2 || plans[4].row_items[1].row.match_list.size() != 4) begin
       fail("the model does not take the worked beat in two compares with four matches");
+    end
+
+    // Short trains of rows on one lane. Each row after the first arrives while the row before it
+    // still runs, so it waits for that row to close and loads in the same edge. Its compares then
+    // start where the row before closed, or at its own first beat if that is later, and its first
+    // transfer comes 11 + k cycles after that point. The first row of a train keeps its idle
+    // latency. The two-beat row takes its last first-beat entry into the window one compare before
+    // it closes, so the row behind it only loads in time when its start word was fetched while the
+    // two-beat row was still on its first beat.
+    for (int lane = 0; lane < LANES; lane++) begin
+      int even[$];
+      int train_sizes[$];
+      int next_row;
+      plan = new_plan(40'h00_0200_8000 + 40'(lane * 'h2000), 4'(1 << lane), 1'(lane % 2 == 0));
+      for (int i = 0; i < 256; i++) even.push_back(2 * i);
+      listed_b(plan, even);
+      repeat (6) begin
+        plan.rows.push_back(listed_row('{1, 101}));
+        plan.rows.push_back(listed_row('{6}));
+        plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 315, 316}));
+        plan.rows.push_back(listed_row('{2, 3}));
+        plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 340}));
+        plan.rows.push_back(listed_row('{500, 502}));
+        plan.rows.push_back(listed_row('{1, 101}));
+        plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 315, 316}));
+        plan.rows.push_back(listed_row('{6}));
+        train_sizes = '{train_sizes, 2, 2, 2, 3};
+      end
+      queue_packet(plan);
+      queue_b(plan);
+
+      // The gap between the rows of a train grows by a cycle every four trains.
+      next_row = 0;
+      foreach (train_sizes[t]) begin
+        fiber_item items[$];
+        int        start;
+        for (int n = 0; n < train_sizes[t]; n++) begin
+          fiber_item item;
+          if (n > 0) begin
+            while (items[n - 1].beat_cycles.size() < items[n - 1].beats.size()) @(posedge clk);
+            wait_cycles(t / 4);
+          end
+          item = queue_row(plan, next_row);
+          items.push_back(item);
+          next_row++;
+        end
+        wait_row(items[items.size() - 1]);
+        wait_cycles(40);
+        if (t == 0) continue;
+
+        start = items[0].row.port_cycle;
+        if (items[0].row.first_transfer_cycle - start != items[0].row.idle_latency()) begin
+          fail($sformatf("lane %0d row %0d: latency %0d cycles with rows behind it, the model gives %0d", lane,
+                         items[0].row.number, items[0].row.first_transfer_cycle - start, items[0].row.idle_latency()));
+        end
+        for (int n = 1; n < items.size(); n++) begin
+          ssu_row ahead;
+          ssu_row row;
+          int     expected;
+          ahead = items[n - 1].row;
+          row = items[n].row;
+          start = start + ahead.closing_compare;
+          if (row.port_cycle > start) start = row.port_cycle;
+          expected = start + IDLE_LATENCY + row.event_compare();
+          $display("train on lane %0d: row %0d %0d cycles behind row %0d, which closes in compare %0d: first transfer at %0d, expected %0d",
+                   lane, row.number, row.port_cycle - ahead.port_cycle, ahead.number, ahead.closing_compare,
+                   row.first_transfer_cycle, expected);
+          if (row.first_transfer_cycle != expected) begin
+            fail($sformatf("lane %0d row %0d: first transfer at cycle %0d, expected %0d behind row %0d", lane,
+                           row.number, row.first_transfer_cycle, expected, ahead.number));
+          end
+        end
+      end
     end
 
     // The bound of 12 cycles covers rows whose first event lies in their first compare, so the
@@ -1524,6 +1655,32 @@ module ssu_tb;
     end
     plans.push_back(plan);
     queue_tiles(plans);
+    wait_idle();
+
+    // A row of eight matches against even B coordinates closes in a compare of four matches while
+    // its previous match is still held back. Rows without a match follow at once, each of which
+    // must still get its own empty transfer. We run it with te_ready low, so that the held match
+    // cannot go out early, and again with te_ready high.
+    for (int pass = 0; pass < 2; pass++) begin
+      int even[$];
+      plans.delete();
+      plan = new_plan(40'h00_0400_C000 + 40'(pass * 'h2000), pass == 0 ? 4'b0001 : 4'b1000, 1'(pass));
+      for (int i = 0; i < 256; i++) even.push_back(2 * i);
+      listed_b(plan, even);
+      plan.rows.push_back(listed_row('{0, 2, 4, 6, 8, 10, 12, 14}));
+      plan.rows.push_back(listed_row('{1}));
+      plan.rows.push_back(empty_row());
+      plan.rows.push_back(listed_row('{16, 18, 20, 22, 24, 26, 28, 30}));
+      plan.rows.push_back(listed_row('{3, 5}));
+      plan.rows.push_back(listed_row('{100, 102, 104, 106, 108, 110, 112, 114}));
+      plan.rows.push_back(empty_row());
+      plans.push_back(plan);
+      ready_force_low = pass == 0 ? 4'b0001 : 4'b0000;
+      queue_tiles(plans);
+      wait_cycles(300);
+      ready_force_low = 4'd0;
+      wait_idle();
+    end
     finish_run();
   endtask
 
