@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function at both levels, the lane through placement, early sign-off and our own checks
+# Landing checks: function and coverage at both levels, the lane through placement, early sign-off and our own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -34,6 +34,8 @@ step place_lane make place-lane NUM_CORES=4 &
 step synth_top make synth-top NUM_CORES=1
 wait
 
+step coverage_top signoff run signoff/ssu_top.toml --only lock,coverage -j 8 --out build/signoff/ci_top_coverage
+step coverage_lane signoff run signoff/ssu_lane.toml --only lock,coverage -j 8 --out build/signoff/ci_lane_coverage
 step early_lane signoff run signoff/ssu_lane.toml --early build/ssu_lane/5_place.odb -j 8 --out build/signoff/ci_lane_early
 step early_top signoff run signoff/ssu_top.toml --early build/ssu_top/1_synth.v -j 8 --out build/signoff/ci_top_early
 step floorplan_lane make check-floorplan-lane
@@ -45,6 +47,7 @@ step reset_x_bad make check-reset-x-bad
 step scan_lane make check-scan-lane
 step scan_lane_bad make check-scan-lane-bad
 step slvt_bad make check-slvt-bad
+step ir_sum_bad make check-ir-sum-bad
 
 passed=$(grep -l pass "$LOGS"/*.status | wc -l)
 failed=$(grep -l fail "$LOGS"/*.status | wc -l)

@@ -1,0 +1,118 @@
+# Sign-off of both levels from a clean checkout, then our own checks on its results
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_LANE_RUN ?= build/signoff/ssu_lane
+SIGNOFF_TOP_RUN ?= build/signoff/ssu_top
+
+# Flat timing across the levels
+FLAT_TIMING := build/checks/flat_timing
+FLAT_TIMING_BAD := build/checks/flat_timing_bad
+flat_timing = scripts/check_flat_timing.sh $(SIGNOFF_LANE_RUN) $(SIGNOFF_TOP_RUN) $(1) $(2) $(FLAT_TIMING)
+
+.PHONY: check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad
+
+check-flat-timing:
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call flat_timing,$$mode,$$corner) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# The copy of the functional SDC runs clk at half its period, which must cost setup slack
+check-flat-timing-bad:
+	@mkdir -p $(FLAT_TIMING_BAD)
+	@awk '/^create_clock -name clk / { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) /= 2 } { print }' \
+	  constraints/ssu_top.func.sdc > $(FLAT_TIMING_BAD)/ssu_top.func.sdc
+	@if cmp -s constraints/ssu_top.func.sdc $(FLAT_TIMING_BAD)/ssu_top.func.sdc; then \
+	  echo "check-flat-timing-bad: no clk period found in constraints/ssu_top.func.sdc"; exit 1; \
+	fi
+	@grep '^create_clock -name clk ' $(FLAT_TIMING_BAD)/ssu_top.func.sdc
+	@if scripts/check_flat_timing.sh --sdc $(FLAT_TIMING_BAD)/ssu_top.func.sdc \
+	    $(SIGNOFF_LANE_RUN) $(SIGNOFF_TOP_RUN) func slow $(FLAT_TIMING_BAD) | tee $(FLAT_TIMING_BAD)/verdict.txt; then \
+	  echo "check-flat-timing-bad: the check passed the top with clk at half its period"; exit 1; \
+	elif ! grep -q '^check_flat_timing: FAIL func/slow (setup WNS -' $(FLAT_TIMING_BAD)/verdict.txt; then \
+	  echo "check-flat-timing-bad: the check failed, but not on setup slack"; exit 1; \
+	else \
+	  echo "check-flat-timing-bad: the check failed the top with clk at half its period, as it must"; \
+	fi
+
+# Static IR drop of both levels per rail
+IR_SUM_BAD := build/checks/ir_sum_bad
+
+check-ir-sum:
+	@python3 scripts/check_ir_sum.py $(SIGNOFF_LANE_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
+
+check-ir-sum-bad:
+	@mkdir -p $(IR_SUM_BAD)
+	@if python3 scripts/check_ir_sum.py tests/cases/ir_sum/lane_report.json tests/cases/ir_sum/top_report.json \
+	    | tee $(IR_SUM_BAD)/verdict.txt; then \
+	  echo "check-ir-sum-bad: the check passed a VDD drop of 2.05% over both levels"; exit 1; \
+	elif ! grep -q '^check_ir_sum: FAIL  VDD ' $(IR_SUM_BAD)/verdict.txt; then \
+	  echo "check-ir-sum-bad: the check failed, but not on the VDD sum"; exit 1; \
+	else \
+	  echo "check-ir-sum-bad: the check failed a VDD drop of 2.05% over both levels, as it must"; \
+	fi
+
+# Whole sign-off
+# Hours long and outside CI. Every step runs whatever the earlier ones gave, and the summary
+# lists each one. A signoff run that ends SIGNOFF OPEN counts as open, which does not fail the target.
+SIGNOFF_STEPS := build/checks/signoff_steps
+SIGNOFF_ORDER := final-lane lane-views signoff-lane final-top signoff-top \
+  flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum \
+  floorplan-lane floorplan-top slvt cells scan-lane scan-top reset-x no-256x128
+
+SUBMAKE = $(MAKE) --no-print-directory
+step_final-lane = $(SUBMAKE) final-lane
+step_lane-views = $(SUBMAKE) lane-views
+step_signoff-lane = signoff run signoff/ssu_lane.toml -j $(SIGNOFF_JOBS)
+step_final-top = $(SUBMAKE) final-top
+step_signoff-top = signoff run signoff/ssu_top.toml -j $(SIGNOFF_JOBS)
+step_flat-func-slow = $(call flat_timing,func,slow)
+step_flat-func-fast = $(call flat_timing,func,fast)
+step_flat-shift-slow = $(call flat_timing,shift,slow)
+step_flat-shift-fast = $(call flat_timing,shift,fast)
+step_ir-sum = python3 scripts/check_ir_sum.py $(SIGNOFF_LANE_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
+step_floorplan-lane = $(SUBMAKE) check-floorplan-lane
+step_floorplan-top = $(SUBMAKE) check-floorplan-top
+step_slvt = $(CHECK_ODB_PYTHON) scripts/check_slvt_share.py $(LANE)/8_final.odb:4 $(TOP)/8_final.odb
+step_cells = $(SUBMAKE) check-cells
+step_scan-lane = scripts/check_scan_shift.sh $(LANE)/8_final.odb $(CHECKS)/scan_lane_final
+step_scan-top = scripts/check_scan_shift.sh $(TOP)/8_final.odb $(CHECKS)/scan_top_final
+step_reset-x = $(SUBMAKE) check-reset-x
+step_no-256x128 = $(SUBMAKE) check-256x128
+
+SIGNOFF_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_ORDER))
+.PHONY: signoff $(SIGNOFF_TARGETS)
+.NOTPARALLEL: signoff
+
+$(SIGNOFF_TARGETS): signoff-step-%:
+	@mkdir -p $(SIGNOFF_STEPS)
+	@rm -f $(SIGNOFF_STEPS)/$*.result
+	@echo "signoff: step $*"
+	@start=$$SECONDS; \
+	if $(step_$*) 2>&1 | tee $(SIGNOFF_STEPS)/$*.log; then \
+	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_STEPS)/$*.log | tail -1); \
+	  case $$verdict in \
+	    "" | PASS) result=pass ;; \
+	    OPEN) result=open ;; \
+	    *) result="fail (SIGNOFF $$verdict)" ;; \
+	  esac; \
+	else \
+	  result=fail; \
+	fi; \
+	echo "$$result" > $(SIGNOFF_STEPS)/$*.result; \
+	echo "signoff: step $* $$result ($$(( (SECONDS - start) / 60 )) min)"
+
+signoff: $(SIGNOFF_TARGETS)
+	@for step in $(SIGNOFF_ORDER); do \
+	  printf '%-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.result 2>/dev/null || echo 'no result')"; \
+	done > $(SIGNOFF_STEPS)/summary.txt
+	@echo "signoff: summary (logs in $(SIGNOFF_STEPS))"
+	@sed 's/^/  /' $(SIGNOFF_STEPS)/summary.txt
+	@failed=$$(grep -cvE ' (pass|open)$$' $(SIGNOFF_STEPS)/summary.txt || true); \
+	if [[ $$failed -gt 0 ]]; then \
+	  echo "signoff: FAIL ($$failed of $(words $(SIGNOFF_ORDER)) steps failed)"; exit 1; \
+	fi
+	@echo "signoff: every step passed or is open"
