@@ -30,10 +30,12 @@ source /opt/signoff/sdc.tcl
 # every port
 # The top times its own ports at 2000 ps in shift. A lane port adds up to 1000 ps of wire across the top
 # (the scan chains run from the west pins to every lane), so the lane takes 3000 ps on each side.
+# For hold, the top drives every lane input through at least a register or a buffer chain and
+# wire, so the lane counts on 25 ps from outside, as in functional mode.
 set outside [at_mean_arrival clk]
 set lane_inputs [get_ports {rst_n scan_en scan_in* beat_valid beat_kind beat_first beat_last beat_context beat_word* beat_data* fill_valid fill_context fill_row* fill_data* ctx_ready* ctx_error* out_credit}]
 set lane_outputs [get_ports {scan_out* beat_credit out_valid out_last out_err out_context out_data*}]
 set_input_delay {*}$outside -max 3000 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min 25 $lane_inputs
 set_output_delay {*}$outside -max 3000 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs

@@ -5,9 +5,10 @@ LANE_FAST_LIBS = $(subst _SS_,_FF_,$(LANE_LIBS))
 
 LANE_GDS_FILES = $(foreach vt,$(LANE_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
-.PHONY: cts-lane route-lane final-lane
+.PHONY: cts-lane route-lane eco-lane final-lane
 cts-lane: $(LANE)/6_cts.odb
 route-lane: $(LANE)/7_route.odb
+eco-lane: $(LANE)/7_eco.odb
 final-lane: $(LANE)/8_final.gds
 
 $(LANE)/6_cts.hash: $(LANE)/5_place.odb $(LANE_SDC) flow/scripts/lane_cts.tcl FORCE
@@ -24,7 +25,15 @@ $(LANE)/7_route.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
 $(LANE)/7_route.odb: $(LANE)/7_route.hash
 	$(call run-stage,lane_route.tcl)
 
-$(LANE)/8_final.hash: $(LANE)/7_route.odb flow/scripts/lane_final.tcl FORCE
+# Hold ECO on the routed database
+$(LANE)/7_eco.hash: $(LANE)/7_route.odb $(LANE_SDC) flow/scripts/lane_eco.tcl FORCE
+	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
+
+$(LANE)/7_eco.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
+$(LANE)/7_eco.odb: $(LANE)/7_eco.hash
+	$(call run-stage,lane_eco.tcl)
+
+$(LANE)/8_final.hash: $(LANE)/7_eco.odb flow/scripts/lane_final.tcl FORCE
 	$(call update-hash,$(LANE_GDS_FILES))
 
 $(LANE)/8_final.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"

@@ -33,7 +33,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.025, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

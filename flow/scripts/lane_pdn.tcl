@@ -10,10 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # The M6 straps are the lane's supply pins, and the top reaches them from M7.
+# The M1 and M2 rails are 18 nm wide, about 46 ohm a micron, so a clock
+# buffer halfway between M5 straps 5.4 um apart dropped 5 mV. The M5 straps
+# stand 2.7 um apart instead.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -26,7 +29,10 @@ set block [ord::get_db_block]
 set srams [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {0.5 0.5 0.5 0.5}
+# The halo stays below the 0.18 um between a macro's edge and the next row
+# boundary. A wider one trimmed that row's rail, which was then fed only
+# through the cells' own rails from 35 um away and dropped 10 mV.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {0.15 0.15 0.15 0.15}
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
