@@ -41,21 +41,23 @@ times are from the lane-level bench build (Verilator 5.046, one thread).
      - time (s)
    * - ``workload``
      - five tiles of 1,024 A beats on all four lanes, built to the throughput condition. The
-       steady window of tile 2 must take one beat and send four gathered rows in every cycle. It
-       prints the throughput figures.
-     - 5,833
+       steady window of tile 2 must take one beat and send four gathered rows in every cycle. Before
+       the window the tensor engine pauses for 16 cycles and the sender idles for 32, so the
+       staging queues no longer hold the backlog of the first tile's fill (record r12). It prints
+       the throughput figures.
+     - 5,832
      - 0.45
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
        the latency figure. Also rows that run past the end of short B fibers and end in the drain,
        rows that must put ``te_last`` on their last match, and trains of rows on one lane (see
        Timing checks).
-     - 12,959
+     - 12,951
      - 0.32
    * - ``backpressure``
      - five ``te_ready`` patterns (random, alternating, long holds, mostly low, bursts) with AXI
        stalls
-     - 8,832
+     - 8,776
      - 0.24
    * - ``limits``
      - rows that overrun the match FIFO while ``te_ready`` is low, on one lane and on four, a B
@@ -91,16 +93,16 @@ times are from the lane-level bench build (Verilator 5.046, one thread).
    * - ``long_rows``
      - rows of 32 and 64 beats. Rows of 32 beats must keep the port at 950 beats per 1,000 cycles
        or more.
-     - 2,589
+     - 2,586
      - 0.13
    * - ``random`` seed 1
      - 30,000 cycles of random tiles, ``te_ready`` patterns, AXI stalls, gaps at the fiber port,
        reserved beats and random core and NoC resets
-     - 30,915
+     - 30,679
      - 0.75
    * - ``random`` seed 2
      - the same with another seed
-     - 30,900
+     - 30,490
      - 0.93
 
 All twelve runs take about 4.2 s of simulation together, well inside the 40 s set in the design

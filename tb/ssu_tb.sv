@@ -231,6 +231,7 @@ module ssu_tb;
   random_source  port_random;
   random_source  ready_random;
   random_source  axi_random;
+  random_source  shuffle_random;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s (clk cycle %0d, %0.3f ns)", reason, cycle, $realtime);
@@ -826,13 +827,22 @@ module ssu_tb;
     return coords;
   endfunction
 
-  // Coordinates strictly between low and high that are not in B, in random order.
+  // Coordinates strictly between low and high that are not in B, in random order. The order comes
+  // from our own generator, because shuffle() draws on the simulator seed and would give every
+  // random start of the simulator another stream.
   function automatic int_queue_t free_coords(tile_plan plan, int low, int high);
     int_queue_t found;
     for (int c = low + 1; c < high && c < 65535; c++) begin
       if (!plan.in_b.exists(c)) found.push_back(c);
     end
-    found.shuffle();
+    for (int i = found.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = shuffle_random.range(0, i);
+      swap = found[i];
+      found[i] = found[j];
+      found[j] = swap;
+    end
     return found;
   endfunction
 
@@ -1122,6 +1132,7 @@ module ssu_tb;
     port_random = new(longint'(seed) + 101);
     ready_random = new(longint'(seed) + 202);
     axi_random = new(longint'(seed) + 303);
+    shuffle_random = new(longint'(seed) + 404);
 
     // Both resets from power-up, each longer than its minimum
     repeat (24) @(posedge noc_clk);
@@ -1240,12 +1251,21 @@ module ssu_tb;
     // to spare, so without a pause it loses a gather cycle each time its delay from beat to match
     // reaches a new high, a start-up effect. After the pause each lane holds a few beats, as in any
     // sustained stream.
+    //
+    // The sender then idles for 32 cycles. The fill of tile 0 is not hidden, so the port fills the
+    // staging queues during it (about 120 of 128 beats), and at a load of exactly one beat a cycle
+    // that backlog never drains. A lane queue then reaches 32 whenever its share of a row group runs
+    // ahead, and the port stalls for a cycle. The idle cycles bring every lane queue down to about
+    // 24 beats, which leaves room for a group of four-beat rows and still keeps the lanes busy.
     fork
       begin
         while (a_beat_cycles(plans[2]).size() < 128) @(posedge clk);
         ready_force_low = 4'hF;
         repeat (16) @(posedge clk);
         ready_force_low = 4'h0;
+        sender_hold = 1'b1;
+        repeat (32) @(posedge clk);
+        sender_hold = 1'b0;
       end
     join_none
 
