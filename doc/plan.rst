@@ -139,7 +139,7 @@ Top units
    specification defines (Contexts).
 
 ``ssu_te_out``
-   One queue of 8 rows per lane. Its head is the output register beside the pins, which loads
+   One queue of 6 rows per lane. Its head is the output register beside the pins, which loads
    only with permission from the registered ``te_ready``. The queue is bypassed when it is empty,
    so an idle row keeps its latency, and it returns one ``out_credit`` for each row that moves
    on towards the pins.
@@ -245,11 +245,11 @@ registers. The lane's rules are:
   rises only after the last fill row of ``c`` has been sent and falls when ``c`` is released. The
   gather sends nothing of a context before its ``ctx_ready`` is high after the input register, and
   sets ``out_err`` from ``ctx_error``.
-* The top's queue holds 8 rows and the lane starts with 8 output credits, which keeps the queue
-  from overflowing. The loop from a row leaving the queue to the row that its credit releases runs
-  through the top's credit register, the lane's input register, the credit count, the pop, the
-  dense read and both output registers, and 8 credits cover it at one row a cycle. With 7 rows and
-  7 credits the sustained workload lost one cycle in 517 (record r09), so the queue cannot shrink.
+* The top's queue holds 6 rows and the lane starts with 6 output credits, which keeps the queue
+  from overflowing. The loop from a row leaving the queue to the row that its credit releases is
+  five edges (the top's credit register, the lane's input register, the credit count, the dense
+  read and the lane's output register), so 6 credits keep one row a cycle moving with one to
+  spare. The bench passes at 5 as well (record r09).
 * A row is finished when its transfer with ``out_last`` leaves the lane. ``ssu_ctx`` counts these
   per context with ``out_context``.
 
@@ -507,7 +507,7 @@ Known risks
    lanes, and the interleaved output wiring crosses the band in one cycle.
 5. A reset of one domain alone while a fill is in flight relies on the interconnect being reset
    with ``noc_rst_n``.
-6. The top's logic grows with the output queues (4 lanes of 8 rows, about 5,200 flops), the
+6. The top's logic grows with the output queues (4 lanes of 6 rows, about 3,900 flops), the
    crossing FIFO (about 2,100 flops) and the B word index (1,024 flops), which puts its 16,000-cell
    estimate at risk. The placed count also runs 15 to 20% above the synthesized one.
 7. The throughput goals are the full rate with no margin. Any lost cycle at a tile change shows

@@ -39,7 +39,7 @@ module ssu_gather (
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
-      credit <= 4'd8;
+      credit <= 4'd6;
     end else begin
       credit <= credit - {3'd0, pop} + {3'd0, out_credit};
     end

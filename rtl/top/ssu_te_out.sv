@@ -1,4 +1,4 @@
-// Tensor-engine output. Each lane has an eight-row queue in front of its output register at the
+// Tensor-engine output. Each lane has a six-row queue in front of its output register at the
 // pins, and te_ready is registered at its pin. The output register takes a row only while the
 // registered te_ready is high and is cleared otherwise, so a transfer always has the permission
 // sampled two edges before. A row that finds the queue empty goes straight to the output
@@ -21,10 +21,14 @@ module ssu_te_out (
   output logic [3:0]   row_credit
 );
 
+  // The credit loop from a row leaving the queue to the row that its credit releases is five
+  // edges, so six rows keep one row a cycle moving with one to spare.
+  localparam int Depth = 6;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [161:0] queue [8];
-    logic [3:0]   write_pointer;
-    logic [3:0]   read_pointer;
+    logic [161:0] queue [Depth];
+    logic [2:0]   write_index;
+    logic [2:0]   count;
     logic         ready;
     logic         empty;
     logic         permitted;
@@ -32,7 +36,7 @@ module ssu_te_out (
     logic         from_lane;
     logic         push;
     logic         send;
-    logic [7:0]   head_select;
+    logic [Depth-1:0] head_select;
     logic [161:0] head;
     logic [161:0] incoming;
     logic [161:0] transfer_next;
@@ -42,7 +46,7 @@ module ssu_te_out (
     logic [161:0] transfer_q;
 
     assign incoming = {row_err[lane], row_last[lane], row_data[160*lane +: 160]};
-    assign empty = write_pointer == read_pointer;
+    assign empty = count == 3'd0;
     assign permitted = ready & rst_n;
     assign from_queue = permitted & ~empty;
     assign from_lane = permitted & empty & row_valid[lane];
@@ -52,33 +56,33 @@ module ssu_te_out (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready <= 1'b0;
-        write_pointer <= 4'd0;
-        read_pointer <= 4'd0;
-        head_select <= 8'd1;
+        write_index <= 3'd0;
+        count <= 3'd0;
+        head_select <= Depth'(1);
         valid_q <= 1'b0;
         credit_q <= 1'b0;
       end else begin
         ready <= te_ready[lane];
         if (push) begin
-          write_pointer <= write_pointer + 4'd1;
+          write_index <= write_index == 3'(Depth - 1) ? 3'd0 : write_index + 3'd1;
         end
         if (from_queue) begin
-          read_pointer <= read_pointer + 4'd1;
-          head_select <= {head_select[6:0], head_select[7]};
+          head_select <= {head_select[Depth-2:0], head_select[Depth-1]};
         end
+        count <= count + 3'(push) - 3'(from_queue);
         valid_q <= send;
         credit_q <= send;
       end
     end
 
     // queue entries
-    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    for (genvar entry = 0; entry < Depth; entry++) begin : g_entry
       logic         entry_clk;
       logic [161:0] stored;
 
       ssu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push & (write_pointer[2:0] == 3'(entry))),
+        .enable      (push & (write_index == 3'(entry))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -95,7 +99,7 @@ module ssu_te_out (
     // selects wait for the registered te_ready.
     always_comb begin
       head = '0;
-      for (int entry = 0; entry < 8; entry++) begin
+      for (int entry = 0; entry < Depth; entry++) begin
         head = head | (queue[entry] & {162{head_select[entry]}});
       end
     end
