@@ -159,3 +159,11 @@ pictures: runs/ssu_lane_place.png runs/ssu_top_place.png
 runs/ssu_%_place.png: build/ssu_%/5_place.odb scripts/layout_image.tcl scripts/layout_image_view.tcl
 	ODB=$< PNG=build/ssu_$*/place_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > build/ssu_$*/picture.log 2>&1
 	convert build/ssu_$*/place_full.png -resize '600x600>' -colors 16 $@
+
+# Routed pictures, from each level's final database
+.PHONY: pictures-routed
+pictures-routed: runs/ssu_lane_routed.png runs/ssu_top_routed.png
+
+runs/ssu_%_routed.png: build/ssu_%/8_final.odb scripts/layout_image.tcl scripts/layout_image_view.tcl
+	ODB=$< PNG=build/ssu_$*/routed_full.png ROUTING=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > build/ssu_$*/picture_routed.log 2>&1
+	convert build/ssu_$*/routed_full.png -resize '600x600>' -colors 16 $@

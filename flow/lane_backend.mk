@@ -25,7 +25,9 @@ $(LANE)/7_route.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
 $(LANE)/7_route.odb: $(LANE)/7_route.hash
 	$(call run-stage,lane_route.tcl)
 
-# Hold ECO on the routed database
+# Hold and slew ECO on the routed database
+# Not yet in the chain to GDS: its detailed route stops with checkConnectivity on nets near the
+# changed cells (record r11), so the final stage still reads the routed database.
 $(LANE)/7_eco.hash: $(LANE)/7_route.odb $(LANE_SDC) flow/scripts/lane_eco.tcl FORCE
 	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
 
@@ -33,7 +35,7 @@ $(LANE)/7_eco.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
 $(LANE)/7_eco.odb: $(LANE)/7_eco.hash
 	$(call run-stage,lane_eco.tcl)
 
-$(LANE)/8_final.hash: $(LANE)/7_eco.odb flow/scripts/lane_final.tcl FORCE
+$(LANE)/8_final.hash: $(LANE)/7_route.odb flow/scripts/lane_final.tcl FORCE
 	$(call update-hash,$(LANE_GDS_FILES))
 
 $(LANE)/8_final.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"

@@ -7,9 +7,10 @@ import sys
 
 import odb
 
+# The outlines are frozen with the RTL (doc/plan.rst, RTL freeze), in um.
 TARGETS = {
-    "lane": {"utilization": 0.53, "max_layer": "M6", "supply_layer": "M6", "chains": 4},
-    "top": {"utilization": 0.50, "max_layer": "M7", "supply_layer": "M9", "chains": 20},
+    "lane": {"utilization": 0.53, "max_layer": "M6", "supply_layer": "M6", "chains": 4, "die": (85.644, 162.270)},
+    "top": {"utilization": 0.50, "max_layer": "M7", "supply_layer": "M9", "chains": 20, "die": (498.960, 250.560)},
 }
 MAX_CHANNEL = 12.0
 LANES = 4
@@ -84,6 +85,12 @@ for key, value in settings.items():
         report("settings", value == target[key], f"{key} {value} (target {target[key]})")
 if arguments.channel is not None:
     report("settings", 0 < arguments.channel <= MAX_CHANNEL, f"lane channel {arguments.channel} um (at most {MAX_CHANNEL})")
+
+# Outline
+die = block.getDieArea()
+die_size = (round(microns(die.dx()), 3), round(microns(die.dy()), 3))
+report("outline", die_size == target["die"],
+       f"die {die_size[0]:.3f} x {die_size[1]:.3f} um (frozen {target['die'][0]:.3f} x {target['die'][1]:.3f} um)")
 
 # Utilization
 # All instance area at the level (cells, macros and lanes, without taps or fill) over the core.

@@ -5,7 +5,7 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible [info exists ::env(ROUTING)]
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -37,20 +37,37 @@ proc report_slack {label} {
 # The tree was built and repaired on estimated clock wires, which came out
 # about 80 ps slower than the routed ones, so the skew between leaves as
 # routed leaves a few scan and data hops short of hold.
+# One extraction serves both corners. It is read back into each corner,
+# because extract_parasitics with two corners loaded annotates only one.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $lane_dir/7_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $lane_dir/7_eco_routed.spef
+}
 report_slack "routed"
 
 # Slew and hold repair
 # Only new cells move: every other instance is locked through legalization.
 set block [ord::get_db_block]
-set before [lmap inst [$block getInsts] {$inst getName}]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  }
+}
+# The port nets stay as routed. A buffer that repair_design put on an input
+# port's net left the router with a broken net (checkConnectivity).
+foreach port [$block getBTerms] {
+  set port_net [$port getNet]
+  if {$port_net ne "NULL" && [$port_net getSigType] ni {POWER GROUND}} {
+    set_dont_touch [sta::find_net [$port_net getName]]
   }
 }
 repair_design
@@ -65,18 +82,20 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Rewire the nets of the new cells
-set known [dict create]
-foreach name $before {
-  dict set known $name 1
-}
+# Rewire the nets of new, resized and moved cells
 set added 0
+set changed 0
 set rewired 0
 foreach inst [$block getInsts] {
-  if {[dict exists $known [$inst getName]]} {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
     continue
   }
-  incr added
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -89,7 +108,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "lane_eco: $added hold buffers added, $rewired nets rewired"
+puts "lane_eco: $added cells added, $changed resized or moved, $rewired nets rewired"
 # The incremental router reports congestion from the routed wires around the
 # changed nets, which the detailed router then clears.
 global_route -end_incremental -allow_congestion
@@ -112,4 +131,8 @@ puts "lane_eco: detailed route, $markers DRC markers"
 write_db $lane_dir/7_eco.odb
 
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+write_spef $lane_dir/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $lane_dir/7_eco.spef
+}
 report_slack "after the ECO"

@@ -1,6 +1,6 @@
 # Lane finishing: fill, supply connections, final views
 set lane_dir $::env(LANE_DIR)
-read_db $lane_dir/7_eco.odb
+read_db $lane_dir/7_route.odb
 source $::env(KIT_DIR)/liberty_suppressions.tcl
 
 define_corners slow fast
@@ -51,6 +51,9 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $lane_dir/8_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $lane_dir/8_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $lane_dir/8_final.spef
+}
 foreach corner {slow fast} {
   puts [format "lane_final: extracted, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
