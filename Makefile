@@ -135,6 +135,7 @@ check-256x128-bad:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/lane_backend.mk
+-include flow/top_backend.mk
 -include flow/signoff.mk
 
 # Landing checks

@@ -25,13 +25,14 @@ kit_cell_libs = $(foreach vt,$(2),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 # Lane abstract
-# The top is placed on views of the lane's placed database. Each timing model is written in a
-# session of its own with one corner loaded, from the lane's SDC without drivers.
-# Until the lane has its clock tree (no clkbuf cells yet), each clock gate drives hundreds of
-# flops on a bare net, which put 2.5 ns of insertion into the model and turned the top's
-# arrivals from the lanes negative. The views then take every clock net as a built tree: no
-# wire delay, no delay through the gates and a 30 ps edge at the flops.
-LANE_PLACED ?= $(LANE)/5_place.odb
+# The top is built on views of the lane's final database: its LEF, and a timing model for each
+# corner, each written in a session of its own with one corner loaded, from the lane's SDC
+# without drivers and on the lane's own extracted parasitics. CI has no routed lane, so it writes
+# the views from the placed database (LANE_VIEW_DB=$(LANE)/5_place.odb LANE_VIEW_SPEF=), where
+# each clock gate still drives hundreds of flops on a bare net. Those views take every clock net
+# as a built tree: no wire delay, no delay through the gates and a 30 ps edge at the flops.
+LANE_VIEW_DB ?= $(LANE)/8_final.odb
+LANE_VIEW_SPEF ?= $(LANE)/8_final.spef
 LANE_VIEWS := $(TOP)/lane
 LANE_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -41,11 +42,15 @@ source $$::env(KIT_DIR)/liberty_suppressions.tcl
 foreach lib $$::env(VIEW_LIBS) {
   read_liberty $$lib
 }
-read_db $$::env(LANE_PLACED)
+read_db $$::env(LANE_VIEW_DB)
 set ::writing_timing_model 1
-read_sdc $$::env(LANE_SDC)
-source $$::env(KIT_DIR)/setRC.tcl
-if {![llength [get_cells -quiet clkbuf*]]} {
+if {$$::env(LANE_VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $$::env(LANE_SDC)
+  read_spef $$::env(LANE_VIEW_SPEF)
+} else {
+  read_sdc $$::env(LANE_SDC)
+  source $$::env(KIT_DIR)/setRC.tcl
   set_wire_rc -clock -resistance 0 -capacitance 0
   estimate_parasitics -placement
   foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
@@ -53,9 +58,6 @@ if {![llength [get_cells -quiet clkbuf*]]} {
     set_assigned_delay -cell -from [get_pins $$name/CLK] -to [get_pins $$name/GCLK] 0
     set_assigned_transition 30 [get_pins $$name/GCLK]
   }
-} else {
-  estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
 }
 write_timing_model -library_name ssu_lane_$$::env(VIEW_CORNER) -cell_name ssu_lane $$::env(VIEW_FILE)
 endef
@@ -64,15 +66,15 @@ export LANE_VIEW_TCL
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)/ssu_lane.lef $(LANE_VIEWS)/ssu_lane_slow.lib $(LANE_VIEWS)/ssu_lane_typical.lib $(LANE_VIEWS)/ssu_lane_fast.lib
 
-$(LANE_VIEWS)/ssu_lane.lef: $(LANE_PLACED)
+$(LANE_VIEWS)/ssu_lane.lef: $(LANE_VIEW_DB)
 	@mkdir -p $(@D)
-	echo 'read_db $(LANE_PLACED); write_abstract_lef -bloat_occupied_layers $@' > $(LANE_VIEWS)/lef.tcl
+	echo 'read_db $(LANE_VIEW_DB); write_abstract_lef -bloat_occupied_layers $@' > $(LANE_VIEWS)/lef.tcl
 	$(OPENROAD) $(LANE_VIEWS)/lef.tcl > $(LANE_VIEWS)/lef.log 2>&1 || { tail -20 $(LANE_VIEWS)/lef.log; exit 1; }
 
-$(LANE_VIEWS)/ssu_lane_%.lib: $(LANE_PLACED) $(LANE_SDC) flow/top.mk
+$(LANE_VIEWS)/ssu_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_SDC) flow/top.mk
 	@mkdir -p $(@D)
 	echo "$$LANE_VIEW_TCL" > $(LANE_VIEWS)/view_$*.tcl
-	KIT_DIR=$(KIT) LANE_PLACED=$(LANE_PLACED) LANE_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_FILE=$@ \
+	KIT_DIR=$(KIT) LANE_VIEW_DB=$(LANE_VIEW_DB) LANE_VIEW_SPEF=$(LANE_VIEW_SPEF) LANE_SDC=$(LANE_SDC) VIEW_CORNER=$* VIEW_FILE=$@ \
 	  VIEW_LIBS="$(strip $(call kit_cell_libs,$(call corner_tag,$*),$(LANE_VT)) $(LANE_MACRO_LIBS))" \
 	  $(OPENROAD) $(LANE_VIEWS)/view_$*.tcl > $(LANE_VIEWS)/view_$*.log 2>&1 || { tail -20 $(LANE_VIEWS)/view_$*.log; exit 1; }
 

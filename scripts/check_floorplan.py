@@ -10,7 +10,7 @@ import odb
 # The outlines are frozen with the RTL (doc/plan.rst, RTL freeze), in um.
 TARGETS = {
     "lane": {"utilization": 0.53, "max_layer": "M6", "supply_layer": "M6", "chains": 4, "die": (85.644, 162.270)},
-    "top": {"utilization": 0.50, "max_layer": "M7", "supply_layer": "M9", "chains": 20, "die": (498.960, 250.560)},
+    "top": {"utilization": 0.50, "max_layer": "M7", "supply_layer": "M9", "chains": 20, "die": (497.232, 249.480)},
 }
 MAX_CHANNEL = 12.0
 LANES = 4

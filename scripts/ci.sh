@@ -37,6 +37,7 @@ wait
 step coverage_top signoff run signoff/ssu_top.toml --only lock,coverage -j 8 --out build/signoff/ci_top_coverage
 step coverage_lane signoff run signoff/ssu_lane.toml --only lock,coverage -j 8 --out build/signoff/ci_lane_coverage
 step early_lane signoff run signoff/ssu_lane.toml --early build/ssu_lane/5_place.odb -j 8 --out build/signoff/ci_lane_early
+step lane_views make lane-views LANE_VIEW_DB=build/ssu_lane/5_place.odb LANE_VIEW_SPEF= NUM_CORES=4
 step early_top signoff run signoff/ssu_top.toml --early build/ssu_top/1_synth.v -j 8 --out build/signoff/ci_top_early
 step floorplan_lane make check-floorplan-lane
 step floorplan_lane_bad make check-floorplan-lane-bad

@@ -96,8 +96,18 @@ foreach output $outputs {
 # here already.
 estimate_parasitics -placement
 repair_design
+
+# Scan enable tree
+# Both modes hold scan_en by case analysis, so repair_design takes it for a constant and leaves
+# its 9,900 loads on one net. We lift the case analysis for one more repair, which buffers it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Cloning the output-queue clock gates put clones up to 360 um from their enable logic, so the
+# gates are sized and buffered instead.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_gate_cloning
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,72 @@
+# Top routing: global route, overflow check, detailed route
+set top_dir $::env(TOP_DIR)
+read_db $top_dir/6_cts.odb
+source $::env(KIT_DIR)/liberty_suppressions.tcl
+
+define_corners slow fast
+foreach lib $::env(TOP_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(KIT_DIR)/setRC.tcl
+
+# Layers and capacity
+# Signals stay on M2 to M7. M8 and M9 carry power only. The lanes block M1 to M6 over
+# their outlines, so the top crosses them on M7. We take more capacity off the crowded
+# lower layers than off M4 to M7, as in the lane.
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(TOP_MAX_LAYER) 0.15
+
+# Global route
+set start [clock seconds]
+pin_access
+tee -variable grt_log {global_route -congestion_iterations 30 -congestion_report_file $top_dir/7_congestion.rpt -allow_congestion -verbose}
+set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $grt_log]
+if {![llength $totals]} {
+  error "top_route: no overflow total in the global router's report"
+}
+set overflow [lindex $totals end]
+puts [format "top_route: global route overflow %d, %d s" $overflow [expr {[clock seconds] - $start}]]
+if {$overflow > 0} {
+  write_db $top_dir/7_route_failed.odb
+  error "top_route: global route overflows by $overflow"
+}
+
+# Timing at global route
+# The lanes' own clock insertion goes onto their clk pins, as in the tree stage.
+estimate_parasitics -global_routing
+source $top_dir/6_lane_latency.tcl
+foreach corner {slow fast} {
+  puts [format "top_route: at global route, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 -digits 1
+report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -digits 1
+
+# Detailed route
+set start [clock seconds]
+# A router that stops still leaves its database, so the later stages and sign-off can report
+# what is open. The failure is printed and recorded.
+if {[catch {detailed_route -output_drc $top_dir/7_route_drc.rpt -verbose 1} message]} {
+  puts "top_route: detailed route FAILED: $message"
+}
+set markers 0
+if {[file exists $top_dir/7_route_drc.rpt]} {
+  set report [open $top_dir/7_route_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts [format "top_route: detailed route, %d DRC markers, %d s" $markers [expr {[clock seconds] - $start}]]
+
+write_db $top_dir/7_route.odb

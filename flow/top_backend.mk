@@ -1,0 +1,58 @@
+# Top level from placement to GDS
+
+# Fast-corner Liberty, the slow list at FF with the lane's fast view
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(subst ssu_lane_slow.lib,ssu_lane_fast.lib,$(TOP_LIBS)))
+
+# The lane's mean clock insertion per corner, written by its clock tree stage
+LANE_INSERTION_FILE ?= $(LANE)/clock_insertion.txt
+
+TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE)
+
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP)/6_cts.odb
+route-top: $(TOP)/7_route.odb
+final-top: $(TOP)/8_final.gds
+
+# Clock trees and timing repair
+$(TOP)/6_cts.hash: $(TOP)/5_place.odb $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS) $(LANE_INSERTION_FILE) flow/scripts/top_cts.tcl FORCE
+	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+
+$(TOP)/6_cts.odb: $(TOP)/6_cts.hash
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_cts.tcl 2>&1 | tee $(TOP)/6_cts.log | { grep '^top_\|ERROR\|Error' || true; }
+
+# Routing
+$(TOP)/7_route.hash: $(TOP)/6_cts.odb $(TOP_SDC) flow/scripts/top_route.tcl FORCE
+	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+
+$(TOP)/7_route.odb: $(TOP)/7_route.hash
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
+
+# Fill and final views
+TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(TOP)/8_final.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_final.tcl FORCE
+	$(call update-hash)
+
+$(TOP)/8_final.odb: $(TOP)/8_final.hash
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_final.tcl 2>&1 | tee $(TOP)/8_final.log | { grep '^top_\|ERROR\|Error' || true; }
+
+# GDS
+# The lane comes in as its own GDS and the register files have no layout, so they stay
+# empty cells. As for the lane, the .lyt is written for the DEF's own folder.
+$(TOP)/8_klayout.lyt: $(KIT)/KLayout/asap7.lyt $(TOP)/8_final.odb
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP))
+
+$(TOP)/8_final.gds: $(TOP)/8_final.odb $(TOP)/8_klayout.lyt $(LANE)/8_final.gds $(TOP_GDS_FILES)
+	@echo "KLayout stream-out -> $@"
+	@GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=ssu_top \
+	  -rd in_def=$(abspath $(TOP)/8_final.def) \
+	  -rd in_files="$(abspath $(TOP_GDS_FILES) $(LANE)/8_final.gds)" \
+	  -rd seal_file= \
+	  -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(abspath $(TOP)/8_klayout.lyt) \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/8_gds.log 2>&1 || { tail -30 $(TOP)/8_gds.log; exit 1; }
+	@grep -E 'ERROR|WARN' $(TOP)/8_gds.log | head -10 || true
+	@ls -l $@ | awk '{print "top_gds: " $$5 " bytes"}'
