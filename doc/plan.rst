@@ -396,8 +396,30 @@ latency cycle-exact against the reference model.
 Floorplan
 ---------
 
-The outline is fixed only at RTL freeze, from measured areas, and RTL freeze has not happened
-yet. All sizes below are estimates from the cell counts and macro sizes.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4440fcb, whose last change cut the output queues to 6 rows. The
+outline below is measured from its synthesis and fixed from then on, and ``scripts/check_floorplan.py``
+fails a floorplan whose die differs from it. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+=======================================  =====================  =======================
+figure                                   ``ssu_lane``           ``ssu_top``
+=======================================  =====================  =======================
+synthesized cells                        20,301                 25,666
+instance area at the floorplan (um2)     7,079.8                61,169.6 (with 4 lanes)
+starting utilization                     53.0%                  50.0%
+core (um)                                83.484 x 160.110       495.072 x 247.320
+die (um)                                 85.644 x 162.270       497.232 x 249.480
+die area (um2)                           13,897.5               124,049.4
+=======================================  =====================  =======================
+
+The unit's outline is the top's die, 497.232 x 249.480 um, which is 1.99:1. Its long south edge
+carries the tensor-engine, fiber and AXI4 pins.
+
+The sizing below was made before the freeze, from cell-count estimates, and is kept for its
+reasoning.
 
 Utilization is taken as OpenROAD's floorplan utilization, which is all instance area at a level
 over its core area. At the top that includes the four lane outlines. We take an average of

@@ -7,50 +7,53 @@ hierarchical block on ASAP7 at 1.0 GHz: the partition `ssu_lane`, placed four ti
 `ssu_top`, which holds the shared logic and its four staging register files. Each lane holds five
 SRAMs, so the unit has 24.
 
-![ssu_top after placement](runs/ssu_top_place.png)
+![ssu_lane after routing](runs/ssu_lane_routed.png)
 
-The unit after placement (499 x 251 um): the four lanes in a row along the north edge with 9.8 um
-channels, the top's logic and its four staging register files in the band below, and the
-tensor-engine, fiber and AXI4 pins on the south edge. The lane's own picture is
-`runs/ssu_lane_place.png`.
+The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros in facing pairs
+along the north edge, the B store on the west edge, the logic below and all signal pins on the
+south edge. The unit after placement is in `runs/ssu_top_place.png`.
 
-The design is **not signed off**. It has been synthesized and placed at both levels; clock trees,
-routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The
+lane is routed to GDS and its whole sign-off run passes every check but one, electrical, where
+20 pins miss the slew limit; that row stands in `signoff/pending`. The top's state is in the
+table and in record r13.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, made at commit d66870d (the RTL is unchanged since 4ed285e).
+Lane figures come from the whole sign-off run of record r11 on the lane built at commit fc210e5;
+top figures name their record. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| throughput, beats taken per 1000 cycles | at least 1000 | 1000 (bench run workload) | met on RTL |
-| throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench run workload) | met on RTL |
-| latency, port to port, idle unit | at most 12 cycles | 12 (bench run latency) | met on RTL |
-| cells as placed, whole unit | about 108,000 | 4 x 20,359 + 30,234 = 111,670 at placement with scan, before clock trees and hold buffers (r04, r07) | open until routed |
-| setup, slow corner, func, at placement | within 5% of the period | lane +60.3 ps; top +2.3 ps on clk, +152.7 ps on noc_clk (ideal clocks, with scan, r04, r07) | met at placement |
-| setup and hold in both modes, both corners, routed | closed | not run | open |
-| SLVT share of cells | at most 32% | lane 17.5%, top 0%, unit 12.8% at placement (`make check-slvt`) | met at placement |
+| throughput, beats per 1000 cycles | at least 1000 | 1000 (bench, workload run; gate level too) | met |
+| throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
+| latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
+| setup and hold, both modes, SS and FF, lane | closed | setup +3.7 ps, hold +4.3 ps (sign-off, extracted, r11) | met |
+| setup and hold, top | closed | see record r13 | open |
+| slew, capacitance, fanout, lane | within Liberty and SDC | 20 pins over 320 ps, worst 440 ps | open (pending) |
+| SLVT share of cells | at most 32% | lane 14.9% routed; top 0%; unit 11.9% at placement (`make check-slvt`) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop | 2% per rail (0.6% lane, 1.4% top) | not measured | open |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS (r11); top see r13 | lane met |
+| cells as placed, whole unit | about 108,000 | lane 22,127 as routed; top see r13 | open |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
-| coverage of the RTL (sign-off bar) | 90% of lines and branches | passes (`signoff run --only coverage` at the top) | met |
+| coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
+| DRC, LVS, routing, antenna, grid | clean | lane: 0 router markers, DRC and LVS pass | lane met |
 
 ## What is closed and what is open
 
-Closed: the interface specification (`doc/interface.rst`), the plan with floorplan and clocking
-(`doc/plan.rst`), the review table (`doc/design_review.rst`), integration notes, the full RTL of both
-levels at `WINDOW` 4, the reference model and the twelve-run testbench (all runs pass, mutants at
-both levels and coverage above the bars), the release kit, constraints for both modes, both levels
-through placement on the designed floorplan with all 20 scan chains stitched, and our own checks of
-reset X states, scan shift through the placed chains, SLVT share and cells as placed.
+Closed: the interface specification, the plan with floorplan, clocking, bump pattern and RTL
+freeze (`doc/plan.rst`), the review table, integration and verification notes, the RTL of both
+levels, the reference model and the twelve-run testbench (passing from random starts and at gate
+level), the release kit, constraints for both modes, the lane from synthesis to GDS with its
+views for the top (LEF, Liberty per corner written one corner a session, netlist, GDS), our own
+checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn
+macro, flat timing across the levels, IR drop sum per rail), `make signoff`, and coverage in CI.
 
-Open, in the order they come next: clock trees (the lane's is built, with hold still 8 ps short at
-the fast corner, record r08), the top's; routing (the lane's first detailed route was stopped at 1,000 markers), fill and GDS;
-the hand-off views (LEF, Liberty per corner, netlist, SPEF); the whole `signoff run` at both levels;
-our own scripts for flat timing, IR drop and clock-tree slew; coverage in CI
-and RTL freeze. No whole sign-off run has been made yet, so `signoff/pending` does not exist, and
-every check that CI runs passes.
+Open: the lane's 20 slew pins, whose ECO stage (`make eco-lane`) finds and buffers them but whose
+detailed route stops with `checkConnectivity`; the top's timing, routing and whole sign-off run
+(record r13); the unit's cell count against 108,000. No project SDC limits clock-path slew, so
+no clock-slew script exists.
 
 ## Building and testing
 
@@ -59,13 +62,17 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants at both levels, the lane through placement, early sign-off of both levels, the floorplan and withdrawn-macro checks |
+| `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage at both levels, the lane through placement, early sign-off of both levels, the floorplan, withdrawn-macro and other own checks with their bad inputs |
 | `make bench` | lock, design and the twelve bench runs of the top |
 | `make kit` | the release kit under `build/kit/asap7`, without `fakeram_256x128` |
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
-| `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages (routing does not converge yet) |
+| `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
+| `make eco-lane` | the hold and slew ECO on the routed lane (its route does not hold yet) |
+| `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
+| `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
+| `make signoff` | every level to GDS, both whole sign-off runs and our own checks (hours, outside CI) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
-| `make pictures` | the placement pictures in `runs/` |
+| `make pictures`, `make pictures-routed` | the layout pictures in `runs/` |
 | `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
 
 A stage is rebuilt when the content of its inputs changes. Runs of the flow use 4 threads
