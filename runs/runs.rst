@@ -2,8 +2,8 @@ Runs
 ====
 
 Placement runs use ideal clocks and placement parasitics at the slow corner, in functional mode.
-Only record r08 reached the clock tree and global routing; its detailed routing was stopped before
-it converged.
+Rows from record r08 on come from the flow's own timing after the clock tree, and rows marked
+sign-off from a whole ``signoff run`` on extracted parasitics.
 
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 record  level       stage reached    WNS (ps)    TNS (ps)     hold      overflow     DRC       area (um)                 cells (synth/plc)
@@ -15,8 +15,12 @@ r04     ssu_lane    placement        +60.3       0            not run   not run 
 r06     ssu_top     placement        +6.2        0            not run   not run      not run   499.0 x 250.6             \- / 30,406
 r07     ssu_top     scan, placement  +2.3        0            not run   not run      not run   499.0 x 250.6             \- / 30,234
 r08     ssu_lane    global route     +3.8        0            -8.0 FF   0            1,000 *   85.6 x 162.3              \- / 24,009
+r10     ssu_top     global route     -189.2      -2,347.5     -22.1 FF  0            DRT-0255  497.2 x 249.5             25,666 / 31,350
+r11     ssu_lane    sign-off, run 1  -0.8        -0.8         -20.8 FF  0            0         85.6 x 162.3              20,185 / 22,276
+r11     ssu_lane    sign-off, run 2  +3.7        0            +4.3 FF   0            0         85.6 x 162.3              20,301 / 22,127
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
-Record r05 is a bench run (the workload's steady window), with no layout.
+Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
+its sign-off.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.

@@ -62,3 +62,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# crossings between clk and noc_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_rd.fill_ack", "u_axi_rd.noc_hold", "u_fill.core_hold", "u_fill.core_reset", "u_fill.fill_req", "u_fill_cdc.read_gray", "u_fill_cdc.write_gray"]
+reason = "the fill request and its acknowledge, the resets passed between the domains and the FIFO's Gray pointers, each through ssu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_cdc.g_entry[*].value"]
+to = ["u_fill.beat_data", "u_fill.beat_error", "u_fill.beat_last"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill.fill_beats", "u_fill.fill_address"]
+to = ["u_axi_rd.beats_left", "u_axi_rd.address"]
+reason = "fill request fields, held from the request until its acknowledge and loaded when the synchronized request is seen"
+
+# outputs that the AXI4 read manager fixes: bursts start on 32-byte beats, arsize is 5 (or 0 while
+# arvalid is low) and arburst is INCR (or 0 while arvalid is low)
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_arsize[1]", "m_axi_arburst[1]"]
+reason = "bursts are aligned to their 32-byte beats, arsize is 5 and arburst INCR, and both read 0 while arvalid is low"

@@ -67,6 +67,12 @@ write_verilog -remove_cells [concat $fillers $tap_masters] $top_dir/8_final.v
 # Timing on extracted wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+# One extraction read back into each corner, because extract_parasitics with two corners loaded
+# annotates only one.
+write_spef $top_dir/8_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/8_final.spef
+}
 source $top_dir/6_lane_latency.tcl
 foreach corner {slow fast} {
   puts [format "top_final: extracted, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \

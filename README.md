@@ -15,13 +15,15 @@ south edge. The unit after placement is in `runs/ssu_top_place.png`.
 
 The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The
 lane is routed to GDS and its whole sign-off run passes every check but one, electrical, where
-20 pins miss the slew limit; that row stands in `signoff/pending`. The top's state is in the
-table and in record r13.
+20 pins miss the slew limit; that row stands in `signoff/pending`. The top has its clock trees,
+hold closed and 31,252 cells under its 32,000 ceiling, but its detailed route stops with DRT-0255
+at one staging register file and writes no wires, so its whole sign-off run judges an unrouted
+database (record r13), and its setup misses by 170 ps on the output queues' clock-gate enables.
 
 ## Targets and results
 
 Lane figures come from the whole sign-off run of record r11 on the lane built at commit fc210e5;
-top figures name their record. Bench figures are the same at both levels.
+top figures come from record r13, on the same commit. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -29,16 +31,16 @@ top figures name their record. Bench figures are the same at both levels.
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +3.7 ps, hold +4.3 ps (sign-off, extracted, r11) | met |
-| setup and hold, top | closed | see record r13 | open |
+| setup and hold, top | closed | setup -170.2 ps (slow), hold -21.6 ps (fast) at global route; not extracted, because the route failed (r13) | open |
 | slew, capacitance, fanout, lane | within Liberty and SDC | 20 pins over 320 ps, worst 440 ps | open (pending) |
 | SLVT share of cells | at most 32% | lane 14.9% routed; top 0%; unit 11.9% at placement (`make check-slvt`) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS (r11); top see r13 | lane met |
-| cells as placed, whole unit | about 108,000 | lane 22,127 as routed; top see r13 | open |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS (r11); top not measured, no routed top (r13) | lane met |
+| cells as placed, whole unit | about 108,000 | 110,909 at placement, +2.7% (4 x 20,547 + 28,721, `make check-cells`); 119,760 after trees and hold repair (4 x 22,127 + 31,252), +10.9% | met at placement |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: 0 router markers, DRC and LVS pass | lane met |
+| DRC, LVS, routing, antenna, grid | clean | lane: 0 router markers, DRC and LVS pass; top: no wires (r13) | lane met |
 
 ## What is closed and what is open
 
@@ -48,11 +50,15 @@ levels, the reference model and the twelve-run testbench (passing from random st
 level), the release kit, constraints for both modes, the lane from synthesis to GDS with its
 views for the top (LEF, Liberty per corner written one corner a session, netlist, GDS), our own
 checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn
-macro, flat timing across the levels, IR drop sum per rail), `make signoff`, and coverage in CI.
+macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen to
+fail on a bad input), `make signoff`, and coverage in CI.
 
-Open: the lane's 20 slew pins, whose ECO stage (`make eco-lane`) finds and buffers them but whose
-detailed route stops with `checkConnectivity`; the top's timing, routing and whole sign-off run
-(record r13); the unit's cell count against 108,000. No project SDC limits clock-path slew, so
+Open: the top's detailed route (DRT-0255 at `u_stage.u_ram.g_bank[3].u_ram`), its setup on the
+clock-gate enables (the gates sit 420 ps ahead of their registers in the tree), and everything of
+its sign-off that needs wires; flat timing and the IR sum, which need the top's extracted run; the
+lane's 20 slew pins, whose ECO stage (`make eco-lane`) finds and buffers them but whose
+detailed route stops with `checkConnectivity`. The unit grows 8% from placement to the routed trees and hold buffers. `make signoff` has not yet been run from a clean checkout;
+its stages were run one by one this session. No project SDC limits clock-path slew, so
 no clock-slew script exists.
 
 ## Building and testing
