@@ -18,6 +18,7 @@ r08     ssu_lane    global route     +3.8        0            -8.0 FF   0       
 r10     ssu_top     global route     -189.2      -2,347.5     -22.1 FF  0            DRT-0255  497.2 x 249.5             25,666 / 31,350
 r11     ssu_lane    sign-off, run 1  -0.8        -0.8         -20.8 FF  0            0         85.6 x 162.3              20,185 / 22,276
 r11     ssu_lane    sign-off, run 2  +3.7        0            +4.3 FF   0            0         85.6 x 162.3              20,301 / 22,127
+r13     ssu_top     global route     -170.2      -3,039.6     -21.6 FF  0            DRT-0255  497.2 x 249.5             25,666 / 31,252
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
