@@ -45,6 +45,12 @@ foreach corner {slow fast} {
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
 }
 set_dont_use $::env(LANE_DONT_USE)
+
+# Slew on routed wires
+# Twenty long nets behind placement buffers read up to 440 ps of slew on the extracted layout,
+# against 320 ps, although they passed at placement. The global route's parasitics show them, so
+# electrical repair runs again here, with a margin for the extraction.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3} message]} {
   if {![string match *RSZ-0060* $message]} {
