@@ -157,10 +157,79 @@ set pair_channel [snap_up [expr {2 * $regfile_pins / $tracks_per_um + 2 * $strip
 set group_width [expr {4 * $regfile_width + 2 * $pair_channel}]
 set group_x [snap_down [expr {$fiber_x - $group_width / 2}] $site_width]
 set regfile_y [expr {$margin + [snap_down [expr {($lane_y - $margin - $regfile_height) / 2}] $row_height]}]
-set offsets [list 0 [expr {$regfile_width + $pair_channel}] [expr {2 * $regfile_width + $pair_channel}] \
-  [expr {3 * $regfile_width + 2 * $pair_channel}]]
-foreach inst $regfiles offset $offsets orientation {MY R0 MY R0} {
-  set x [expr {$group_x + [snap_down $offset $site_width]}]
+
+# Register file pins on tracks
+# The register file's signal pins are 24 nm squares of M4 on its edge, with M3 blocked under
+# them, so the router can reach a pin only along an M4 track or from an M5 track above it. At
+# y = 26.73 um every pin stood 6 nm off the M4 tracks, and the detailed router found no path
+# into some of them (DRT-0255, records r13 and r14). Each register file moves up and east, on
+# the placement grid, until its pins' centres lie on M4 tracks and, where the site grid allows
+# it (R0), on M5 tracks too, with the pin edge clear of the core grid's M5 straps. The backs of a
+# pair then stand apart by up to a few um instead of abutting.
+proc on_track {position layer} {
+  global block
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$layer eq "M4"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [expr {($position - $origin) % $step == 0}]
+}
+
+# The core grid's M5 strap pairs (top_pdn.tcl: 0.12 um straps 0.072 um apart, every 5.4 um from
+# 0.3 um into the core) drop via stacks to the rails, which block M4 in the channel. A pin edge
+# keeps 0.5 um from them.
+proc clear_of_straps {edge} {
+  global core dbu
+  set start [expr {[$core xMin] + round(0.3 * $dbu)}]
+  set pitch [expr {round(5.4 * $dbu)}]
+  set width [expr {round(0.312 * $dbu)}]
+  set clearance [expr {round(0.5 * $dbu)}]
+  set phase [expr {($edge - $start) % $pitch}]
+  return [expr {$phase >= $width + $clearance && $phase <= $pitch - $clearance}]
+}
+
+# Smallest grid position at or above value (um) whose pin centre, offset (dbu) from it, is on the
+# layer's tracks and whose pin edge, edge (dbu) from it, is clear of the straps
+proc onto_track {value grid_origin grid_step offset layer {edge ""}} {
+  global dbu
+  set position [expr {$grid_origin + $grid_step * int(ceil((round($value * $dbu) - $grid_origin) / double($grid_step)))}]
+  for {set step 0} {$step < 400} {incr step} {
+    if {($layer eq "" || [on_track [expr {$position + $offset}] $layer]) &&
+        ($edge eq "" || [clear_of_straps [expr {$position + $edge}]])} {
+      return [expr {$position / double($dbu)}]
+    }
+    incr position $grid_step
+  }
+  error "top_floorplan: no grid position near $value puts the register file pins on $layer tracks"
+}
+
+set pin_box ""
+foreach mterm [$regfile_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set regfile_y [onto_track $regfile_y [$core yMin] [$site getHeight] $pin_y M4]
+
+set x $group_x
+set positions {}
+foreach orientation {MY R0 MY R0} gap [list $pair_channel 0.0 $pair_channel 0.0] {
+  if {$orientation eq "MY"} {
+    set x [onto_track $x [$core xMin] [$site getWidth] 0 "" [$regfile_master getWidth]]
+  } else {
+    set x [onto_track $x [$core xMin] [$site getWidth] $pin_x M5 0]
+  }
+  lappend positions $x
+  set x [expr {$x + $regfile_width + $gap}]
+}
+
+foreach inst $regfiles x $positions orientation {MY R0 MY R0} {
   place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

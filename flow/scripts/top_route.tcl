@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment M4-$::env(TOP_MAX_LAYER) 0.15
 # Global route
 set start [clock seconds]
 pin_access
-tee -variable grt_log {global_route -congestion_iterations 30 -congestion_report_file $top_dir/7_congestion.rpt -allow_congestion -verbose}
+tee -variable grt_log [list global_route -congestion_iterations 30 -congestion_report_file $top_dir/7_congestion.rpt -allow_congestion -verbose]
 set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $grt_log]
 if {![llength $totals]} {
   error "top_route: no overflow total in the global router's report"
@@ -49,6 +49,30 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -group_path_count 2 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -digits 1
+
+# Repair on the global route's parasitics
+# Long nets read slower here than at placement, so slew, setup and then hold are repaired once
+# more, and the changed nets are routed again before the detailed router starts.
+set_dont_use $::env(TOP_DONT_USE)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "top_route: hold repair stopped at its buffer cap"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_dir/7_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts [format "top_route: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+}
+write_db $top_dir/7_global_route.odb
 
 # Detailed route
 set start [clock seconds]
