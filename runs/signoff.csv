@@ -4,15 +4,15 @@ ssu_lane,bench_latency_cycles,12
 ssu_lane,bench_rows_per_kcycle,4000
 ssu_lane,bench_steady_end_ns,3102.5
 ssu_lane,bench_steady_start_ns,2586.5
-ssu_lane,cell_area_um2,3275.28
+ssu_lane,cell_area_um2,3281.42
 ssu_lane,core_area_um2,13366.6
 ssu_lane,die_area_um2,13897.5
 ssu_lane,excepted_endpoints,0
 ssu_lane,exceptions,2
-ssu_lane,hold_slack_ns,0.004328
+ssu_lane,hold_slack_ns,0.005019
 ssu_lane,period_ns,1
-ssu_lane,power_mw,40.6067
-ssu_lane,setup_slack_ns,0.003653
+ssu_lane,power_mw,40.6121
+ssu_lane,setup_slack_ns,0.020131
 ssu_lane,synth_cells,20301
 ssu_lane,timed_endpoints,16802
-ssu_lane,wire_length_um,223499
+ssu_lane,wire_length_um,223462
