@@ -470,6 +470,12 @@ element group and placed under the pins of that group. The path from a lane's ou
 its farthest group (up to about 420 um) then has a whole cycle, and only the queue's control runs
 along the edge.
 
+The staging macros stand in two facing pairs with their backs together. Their signal pins are
+24 nm squares of M4 on one edge, with M3 blocked under them, so each macro is placed with its pin
+centres on the M4 track grid (and, where the site grid allows it, on the M5 grid), and its pin edge
+at least 0.5 um from the band's M5 strap pairs. Off the M4 tracks by 6 nm, the detailed router
+could not reach some of those pins at all (record r14).
+
 Pins
 ~~~~
 

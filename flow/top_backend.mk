@@ -8,9 +8,10 @@ LANE_INSERTION_FILE ?= $(LANE)/clock_insertion.txt
 
 TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE)
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 cts-top: $(TOP)/6_cts.odb
 route-top: $(TOP)/7_route.odb
+eco-top: $(TOP)/7_eco.odb
 final-top: $(TOP)/8_final.gds
 
 # Clock trees and timing repair
@@ -27,10 +28,17 @@ $(TOP)/7_route.hash: $(TOP)/6_cts.odb $(TOP_SDC) flow/scripts/top_route.tcl FORC
 $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
+# Clock balance ECO on the routed database
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_INSERTION_FILE) flow/scripts/top_eco.tcl FORCE
+	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.hash
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP)/7_eco.log | { grep '^top_\|ERROR\|Error' || true; }
+
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
-$(TOP)/8_final.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_final.tcl FORCE
+$(TOP)/8_final.hash: $(TOP)/7_eco.odb $(TOP_SDC) flow/scripts/top_final.tcl FORCE
 	$(call update-hash)
 
 $(TOP)/8_final.odb: $(TOP)/8_final.hash

@@ -1,6 +1,6 @@
 # Top finishing: fill, supply connections, final views
 set top_dir $::env(TOP_DIR)
-read_db $top_dir/7_route.odb
+read_db $top_dir/7_eco.odb
 source $::env(KIT_DIR)/liberty_suppressions.tcl
 
 define_corners slow fast
