@@ -126,15 +126,14 @@ set lane_clocks [lsort -command {apply {{a b} {string compare [[$a getInst] getN
 
 # Register trees
 # Dummy loads are off because the builder picks them from Liberty cells that have no LEF here (CTS-0118).
-# Without level balancing, a gated branch and the free registers of the same unit came out up to
-# 420 ps apart, and the output queues' gate enables lost all of it (record r13). Leaves are kept
-# within 60 um: the output registers stand in a 450 um row under their pins, and a leaf of 150 um
-# there needed two repeaters and reached its last register 180 ps late.
+# Leaves are kept within 60 um. The output registers stand in a 450 um row under their pins, and
+# a leaf of 150 um there needed two repeaters and reached its last register 180 ps late, which the
+# output queues' gate enables lost (record r14).
 set cells_placed [count_cells $block]
 set start [clock seconds]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 60 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load
 set cells_tree [count_cells $block]
 puts [format "top_cts: register trees built in %d s" [expr {[clock seconds] - $start}]]
 
