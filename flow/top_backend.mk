@@ -29,11 +29,12 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
 # Clock balance ECO on the routed database
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_INSERTION_FILE) flow/scripts/top_eco.tcl FORCE
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_INSERTION_FILE) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl FORCE
 	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP)/7_eco.log | { grep '^top_\|ERROR\|Error' || true; }
+	TOP_DIR=$(TOP) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco_apply.log 2>&1 || { tail -20 $(TOP)/7_eco_apply.log; exit 1; }
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)

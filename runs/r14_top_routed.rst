@@ -153,3 +153,16 @@ hold WNS, slow / fast      not extracted  -12.6 / -15.2 ps
 top IR drop VDD / VSS      not measured   5.13 / 5.51%
 cells routed (top)         \-             31,662
 =========================  =============  =============
+
+Lost patch shapes in the ECO database
+-------------------------------------
+
+The sign-off run above also failed ``routing`` (20,576 M2 and 1,571 M3 min-area markers, 2,007 M3
+corner-spacing markers and more), which the routed database had passed. The final stages of both
+levels write their database before they extract parasitics, but the first ``top_eco.tcl`` wrote
+``7_eco.odb`` after extraction, and its GDS came out 4.2 MB smaller (231,073,116 bytes against
+235,302,066). The ECO now writes its swaps to ``7_eco_swaps.tcl``, and ``top_eco_apply.tcl``
+applies them to the routed database in a session of its own. The rebuilt final GDS is
+235,302,066 bytes again. This final has not been signed off yet, so the routing, DRC and LVS rows
+stay in ``signoff/pending``. Rerunning the tree stage without its obsolete flag gave a database of
+the same content, so the routed database was not rebuilt.

@@ -105,6 +105,10 @@ if {![llength $chain]} {
   error "top_eco: no register delay chain at the clk port"
 }
 
+set original [dict create]
+foreach inst $chain {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 set error [gap_error]
 set swapped 0
 foreach inst $chain {
@@ -127,4 +131,15 @@ puts [format "top_eco: %d of %d chain buffers swapped to RVT, worse corner %.1f 
 lane_gap slow
 lane_gap fast
 report_slack "after the swaps"
-write_db $top_dir/7_eco.odb
+
+# The swaps go to a file, and a session of its own applies them to the routed database. A
+# database written here, after extraction, lost patch shapes all over the die (20,576 M2 min-area
+# and 2,007 M3 corner-spacing markers at sign-off, record r14).
+set swap_file [open $top_dir/7_eco_swaps.tcl w]
+foreach inst $chain {
+  if {[[$inst getMaster] getName] ne [dict get $original [$inst getName]]} {
+    puts $swap_file [format {[[ord::get_db_block] findInst %s] swapMaster [[ord::get_db] findMaster %s]} \
+      [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $swap_file

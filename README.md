@@ -17,7 +17,9 @@ The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`,
 levels are routed to GDS. The lane's whole sign-off run passes every check but one slew pin
 (335.8 ps against 320 ps). The top routes with no router markers, and its whole sign-off run
 (record r14) misses setup by 17.1 ps, hold by 12.6 ps (slow) and 15.2 ps (fast), clock slew at
-the typical corner, 39 slew pins and 11 wires missing from its GDS. Every miss stands in
+the typical corner and 39 slew pins. The run's final GDS, built from an ECO database that lost patch
+shapes, also failed routing, DRC and LVS; the ECO stage now keeps them, and that final awaits its
+sign-off run. Every miss stands in
 `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
 
 ## Targets and results
@@ -41,7 +43,7 @@ same at both levels.
 | cells as placed, whole unit | about 108,000 | 110,906 at placement, +2.7% (4 x 20,547 + 28,718, `make check-cells`); 4 x 22,168 + 31,662 routed | met at placement |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: 0 router markers, routing, grid and DRC pass, LVS misses 11 M2 wires in the GDS (r14) | open (pending) |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: 0 router markers, and routing, DRC and LVS passed before the ECO; the ECO's first database lost patch shapes and failed all three, and its rebuilt final is not yet signed off (r14) | open (pending) |
 
 ## What is closed and what is open
 
@@ -55,8 +57,8 @@ macro, and the scripts for flat timing across the levels and the IR drop sum per
 fail on a bad input), `make signoff`, and coverage in CI.
 
 Open: the top's hold and setup misses at the lane edge and in the output queues, its clock slew at
-the typical corner, 39 slew pins, its IR drop at the staging register files, and 11 M2 wires that
-its final GDS lacks; the lane's last slew pin; flat timing and the IR sum, which follow from the
+the typical corner, 39 slew pins, its IR drop at the staging register files, and a sign-off run of the
+rebuilt ECO final for routing, DRC and LVS; the lane's last slew pin; flat timing and the IR sum, which follow from the
 top's misses. A routed ECO whose detailed route holds exists at neither level: the top's clock
 balance ECO swaps threshold voltages only. `make signoff` ran from a clean checkout through the
 lane's sign-off and up to the top's detailed route (record r14); the top's steps were run one by
