@@ -22,10 +22,12 @@ r13     ssu_top     global route     -170.2      -3,039.6     -21.6 FF  0       
 r14     ssu_lane    sign-off         +20.1       0            +5.0 FF   0            0         85.6 x 162.3              20,301 / 22,168
 r14     ssu_top     global route     -7.1        -11.8        -18.0 FF  0            \-        497.2 x 249.5             25,666 / 31,662
 r14     ssu_top     sign-off, ECO    -17.1       -32.4        -15.2 FF  0            25159 **  497.2 x 249.5             25,666 / 31,662
+r15     ssu_top     sign-off, ECO    -17.1       -32.4        -15.2 FF  0            0         497.2 x 249.5             25,666 / 31,662
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
-its sign-off, record r14 the routed top, its ECO and both sign-off runs.
+its sign-off, record r14 the routed top, its ECO and both sign-off runs, record r15 the sign-off
+of the rebuilt ECO final and the top's power grid and clock leaves.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).

@@ -17,15 +17,15 @@ The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`,
 levels are routed to GDS. The lane's whole sign-off run passes every check but one slew pin
 (335.8 ps against 320 ps). The top routes with no router markers, and its whole sign-off run
 (record r14) misses setup by 17.1 ps, hold by 12.6 ps (slow) and 15.2 ps (fast), clock slew at
-the typical corner and 39 slew pins. The run's final GDS, built from an ECO database that lost patch
-shapes, also failed routing, DRC and LVS; the ECO stage now keeps them, and that final awaits its
-sign-off run. Every miss stands in
-`signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
+the typical corner, 39 slew pins and the IR drop. Routing, DRC and LVS pass on the final built at
+commit fb404f2 (record r15). Every miss stands in `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
 
 ## Targets and results
 
 Lane and top figures come from the whole sign-off runs of record r14, on the layout built by the
-flow at commit d53467d (lane at 06175ee, whose stages are unchanged since). Bench figures are the
+flow at commit d53467d (lane at 06175ee, whose stages are unchanged since), and the top's routing,
+DRC and LVS from record r15, on the final built at commit fb404f2, whose timing, slew and IR
+figures equal r14's. Bench figures are the
 same at both levels.
 
 | target | specification | measured | state |
@@ -43,7 +43,7 @@ same at both levels.
 | cells as placed, whole unit | about 108,000 | 110,906 at placement, +2.7% (4 x 20,547 + 28,718, `make check-cells`); 4 x 22,168 + 31,662 routed | met at placement |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: 0 router markers, and routing, DRC and LVS passed before the ECO; the ECO's first database lost patch shapes and failed all three, and its rebuilt final is not yet signed off (r14) | open (pending) |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: routing, DRC, LVS and grid pass on the final built at fb404f2 (r15); ASAP7 has no antenna rules | met |
 
 ## What is closed and what is open
 
@@ -57,8 +57,8 @@ macro, and the scripts for flat timing across the levels and the IR drop sum per
 fail on a bad input), `make signoff`, and coverage in CI.
 
 Open: the top's hold and setup misses at the lane edge and in the output queues, its clock slew at
-the typical corner, 39 slew pins, its IR drop at the staging register files, and a sign-off run of the
-rebuilt ECO final for routing, DRC and LVS; the lane's last slew pin; flat timing and the IR sum, which follow from the
+the typical corner, 39 slew pins, its IR drop at the staging register files (record r15 finds
+the causes and the next top run carries the fixes); the lane's last slew pin; flat timing and the IR sum, which follow from the
 top's misses. A routed ECO whose detailed route holds exists at neither level: the top's clock
 balance ECO swaps threshold voltages only. `make signoff` ran from a clean checkout through the
 lane's sign-off and up to the top's detailed route (record r14); the top's steps were run one by
