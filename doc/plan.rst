@@ -505,12 +505,18 @@ Routing, power and clocks
 
 Lanes route signals on M1 to M6 and the top on M1 to M7. The top crosses a lane only on M7.
 M8 and M9 carry power. The lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
-pins are on M6. The top adds M8 and M9 straps over the whole die and joins the lanes' M6 pins
-through M7. The top is fed from the chip's bumps above the block. We take a 40 um bump grid with
-VDD and VSS in a checkerboard, so the bumps of one rail are 56.6 um apart, and each 16 um bump pad
-lands on the M9 strap of its net nearest to its centre. ``scripts/bump_sources.py`` writes these
-feed points from the top's grid into ``signoff/ssu_top.bumps.toml``, which the top's sign-off reads
-for its IR drop analysis.
+pins are on M6. The top's band has the same rails and M5 and M6 straps, and M7, M8 and M9 straps
+every 5.4 um over the whole die. Over each lane the top's M7 straps stand every 2.7 um and meet
+the lane's M6 pins. Each staging register file has its own grid: M5 every 1.08 um across its M4
+supply bars, then M6 and M7 up to the band's M8. The top is fed from the chip's bumps above the
+block. We take a 40 um bump grid with VDD and VSS in a checkerboard, so the bumps of one rail are
+56.6 um apart, and each 16 um bump pad lands on every M9 strap of its net under it.
+``scripts/bump_sources.py`` writes these feed points from the top's grid into
+``signoff/ssu_top.bumps.toml``, which the top's sign-off reads for its IR drop analysis.
+
+For example, a lane draws about 58 mA and a register file 12 mA at the workload's activity. With
+M8 and M9 every 21.6 um, a mesh of about 4.5 ohm a square, the drop around the register files was
+5.1%, and the same grid with M8 and M9 every 5.4 um read 2.1% in an estimate (record r15).
 
 Static IR drop must stay within 2% of the supply per rail for the two levels together. The drops
 add, because a lane's grid hangs from the top's at the lane's M6 pins. We give 0.6% to the lane

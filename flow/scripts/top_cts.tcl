@@ -126,13 +126,15 @@ set lane_clocks [lsort -command {apply {{a b} {string compare [[$a getInst] getN
 
 # Register trees
 # Dummy loads are off because the builder picks them from Liberty cells that have no LEF here (CTS-0118).
-# Leaves are kept within 60 um. The output registers stand in a 450 um row under their pins, and
-# a leaf of 150 um there needed two repeaters and reached its last register 180 ps late, which the
-# output queues' gate enables lost (record r14).
+# Leaves are kept small. The output registers stand in a 450 um row under their pins, and a leaf
+# of 150 um there needed two repeaters and reached its last register 180 ps late, which the output
+# queues' gate enables lost (record r14). Leaves of 60 registers within 60 um then gave up to
+# 116 ps of clock slew at the typical corner, against 60 ps (record r15), so a leaf now takes at
+# most 30 registers within 40 um.
 set cells_placed [count_cells $block]
 set start [clock seconds]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 60 -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 200 \
   -repair_clock_nets -dont_use_dummy_load
 set cells_tree [count_cells $block]
 puts [format "top_cts: register trees built in %d s" [expr {[clock seconds] - $start}]]
@@ -145,7 +147,8 @@ foreach corner {slow fast} {
 }
 
 # Register files on the register tree
-# Each register file gets one buffer at its clock pins, fed from the clk tree net (ahead of the clock
+# Each register file gets one buffer at its clock pins (a BUFx4 there gave 83 ps of slew at the
+# typical corner), fed from the clk tree net (ahead of the clock
 # gates or on the free registers' tree) whose arrival comes nearest the register mean, among those
 # driven within 60 um. A first pick with a guessed buffer delay gives the real one for the second.
 set tree_nets {}
@@ -191,7 +194,7 @@ foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
   } else {
     set buffer_x [expr {[$box xMin] / double($dbu) - 3.0}]
   }
-  set buffer [new_clock_buffer BUFx4_ASAP7_75t_L clkbuf_regfile_$suffix $buffer_x [expr {$pin_y / double($dbu)}]]
+  set buffer [new_clock_buffer BUFx8_ASAP7_75t_L clkbuf_regfile_$suffix $buffer_x [expr {$pin_y / double($dbu)}]]
   set net [new_clock_net clknet_regfile_$suffix]
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {

@@ -101,14 +101,16 @@ source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 
 # Lanes
 # They stand in lane order along the north edge, centred, with equal channels between them.
-# Each carries a keep-out of half a channel on either side and a row on the south, so the
-# channels stay plain and the lanes' south pins keep room for their drivers. Snapping the lane
-# pitch to the lane grid narrows the channels by up to 0.432 um.
+# Each carries a keep-out of half a channel on either side and three rows on the south, so the
+# channels stay plain and the lanes' south pins keep room for their drivers. The band's M5
+# straps end short of a lane's power grid halo, so the two rails next to a lane have no via to
+# the grid, and cells on them read the band's worst drop (record r15). Snapping the lane pitch
+# to the lane grid narrows the channels by up to 0.432 um.
 set lane_y [expr {$margin + [snap_down [expr {$core_height - $lane_height}] $row_height]}]
 set lane_step [snap_down [expr {$lane_width + $channel}] $lane_grid]
 set first_x [snap_down [expr {$margin + ($core_width - 3 * $lane_step - $lane_width) / 2}] $lane_grid]
 set keep_out [expr {round($channel / 2 * $dbu)}]
-set lane_south [expr {round($row_height * $dbu)}]
+set lane_south [expr {round(3 * $row_height * $dbu)}]
 set index 0
 foreach inst $lanes {
   set x [expr {$first_x + $index * $lane_step}]
@@ -119,7 +121,7 @@ foreach inst $lanes {
     [expr {[$box xMax] + $keep_out}] [$box yMax]
   incr index
 }
-cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $row_height
+cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y [expr {$lane_south / double($dbu)}]
 
 # Staging register files
 # Two facing pairs with their backs abutted, above the fiber port's pins. The kit's macro has

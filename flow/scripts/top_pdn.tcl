@@ -10,18 +10,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# The band uses the lane's own rails and M5 and M6 straps. M7 straps cross the whole die, so
-# they meet both the band's M6 straps and the lanes' M6 supply pins, and carry them up to M8.
-# V6 cuts at the default pitch break the deck's spacing, and V8 cuts the wire check, hence the
-# cut pitches.
+# The band uses the lane's own rails and M5 and M6 straps. M7 straps cross the band and carry its
+# M6 straps up to M8. V6 cuts at the default pitch break the deck's spacing, and V8 cuts the wire
+# check, hence the cut pitches.
+# M8 and M9 spread each bump's current over the die. At a 21.6 um pitch the drop around the
+# register files was 5.1%, and 2.1% with them every 5.4 um. M7 at 10.8 um then left the band's
+# densest logic 1.4% down (record r15), so all three upper layers repeat every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,13 +32,26 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes
+# A lane draws 58 mA through its M6 supply pins. M7 straps every 2.7 um over it keep each pin's
+# run to the next strap short.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ssu_lane -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 # Register files
-# Their supply pins are M4 bars across the whole macro, and the band's M5 straps pass over them.
+# Their supply pins are M4 bars across the whole macro, 12 mA each. With the band's M5 straps
+# alone a bank met one or two straps, and the drop at banks 1 and 3 was 5.1% (record r14). Their
+# own grid crosses the bars with M5 every 1.08 um, then M6 and M7 up to the band's M8. The first
+# M5 strap stands 0.9 um inside the pin edge, so the edge pins keep their way in.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 

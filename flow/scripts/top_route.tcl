@@ -56,6 +56,14 @@ report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -digits
 set_dont_use $::env(TOP_DONT_USE)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin 10 -cap_margin 10
+
+# The tree builder's copies of the output-queue gates stand far from the scan_en buffer that
+# feeds them (767 ps of slew at SE, record r14). Repair takes scan_en for a constant under case
+# analysis, so it runs once more with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
