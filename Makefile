@@ -7,7 +7,11 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# Repair and the detailed router give other results at another thread count (record r16), so
+# every OpenROAD stage runs on a fixed count and repeats exactly.
+THREADS := 6
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Its hash file is rewritten only when the hash differs, and the stage's

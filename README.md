@@ -15,18 +15,18 @@ south edge.
 
 The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). Both
 levels are routed to GDS. The lane's whole sign-off run passes every check but one slew pin
-(335.8 ps against 320 ps). The top routes with no router markers, and its whole sign-off run
-(record r14) misses setup by 17.1 ps, hold by 12.6 ps (slow) and 15.2 ps (fast), clock slew at
-the typical corner, 39 slew pins and the IR drop. Routing, DRC and LVS pass on the final built at
-commit fb404f2 (record r15). Every miss stands in `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
+(335.8 ps against 320 ps). The top routes with no router markers. Its whole sign-off run (record
+r15) passes the IR drop (1.36% VDD, 1.17% VSS against 1.4%), misses setup by 4.5 ps and hold by
+29.3 ps (slow) and 21.0 ps (fast), and has 43 slew pins, 5 clock pins over the clock slew limit,
+port skew of 100.5 ps at the output registers and 56 via markers of its new register file grid.
+`make signoff` ran from a clean checkout to a verdict at both levels (record r16). Every miss
+stands in `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
 
 ## Targets and results
 
-Lane and top figures come from the whole sign-off runs of record r14, on the layout built by the
-flow at commit d53467d (lane at 06175ee, whose stages are unchanged since), and the top's routing,
-DRC and LVS from record r15, on the final built at commit fb404f2, whose timing, slew and IR
-figures equal r14's. Bench figures are the
-same at both levels.
+Lane figures come from the whole sign-off run of record r14 (lane built at commit 06175ee, whose
+stages are unchanged since) and top figures from that of record r15, on the top built by the flow
+scripts of commit 069f200. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -34,16 +34,16 @@ same at both levels.
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +20.1 ps, hold +5.0 ps (sign-off, extracted, r14) | met |
-| setup and hold, top | closed | setup -17.1 ps (SS), hold -12.6 ps (SS) and -15.2 ps (FF) (sign-off, r14); flat timing across the levels: setup -17.1 ps, hold -22.3 ps (slow) and -15.2 ps (fast) | open (pending) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: 1 pin over 320 ps, 335.8 ps; top: 39 pins, worst 767 ps; top clock slew 125 ps against 60 ps at TT | open (pending) |
-| SLVT share of cells | at most 32% | lane 14.9%, top 0%, unit 11.0% routed (r14) | met |
+| setup and hold, top | closed | setup -4.5 ps (SS), hold -29.3 ps (SS), -20.2 ps (TT) and -21.0 ps (FF) (sign-off, r15); flat timing across the levels: setup -4.5 ps, hold -37.6 ps (slow) and -15.4 ps (fast) | open (pending) |
+| slew, capacitance, fanout | within Liberty and SDC | lane: 1 pin over 320 ps, 335.8 ps; top: 43 pins, worst 510 ps; top clock slew at TT: 5 pins over 60 ps, worst 107.5 ps; port skew 100.5 ps against 50 ps (r15) | open (pending) |
+| SLVT share of cells | at most 32% | lane 14.9%, top 0%, unit 11.0% routed (r15) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS; top 5.13% VDD, 5.51% VSS at a staging register file; sum 5.46% and 5.78% (r14) | open (pending) |
-| cells as placed, whole unit | about 108,000 | 110,906 at placement, +2.7% (4 x 20,547 + 28,718, `make check-cells`); 4 x 22,168 + 31,662 routed | met at placement |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS (r14); top 1.36% VDD, 1.17% VSS; sum 1.69% and 1.44% (r15) | met |
+| cells as placed, whole unit | about 108,000 | 110,926 at placement, +2.7% (4 x 20,547 + 28,738, `make check-cells`); 4 x 22,168 + 31,642 routed | met at placement |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: routing, DRC, LVS and grid pass on the final built at fb404f2 (r15); ASAP7 has no antenna rules | met |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: routing, LVS and grid pass, DRC has 56 V7.AUX.1 markers where the register files' M7 straps end (r15); ASAP7 has no antenna rules | open (pending) |
 
 ## What is closed and what is open
 
@@ -56,13 +56,19 @@ checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen ou
 macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen to
 fail on a bad input), `make signoff`, and coverage in CI.
 
-Open: the top's hold and setup misses at the lane edge and in the output queues, its clock slew at
-the typical corner, 39 slew pins, its IR drop at the staging register files (record r15 finds
-the causes and the next top run carries the fixes); the lane's last slew pin; flat timing and the IR sum, which follow from the
-top's misses. A routed ECO whose detailed route holds exists at neither level: the top's clock
-balance ECO swaps threshold voltages only. `make signoff` ran from a clean checkout through the
-lane's sign-off and up to the top's detailed route (record r14); the top's steps were run one by
-one in the working build. No project SDC limits clock-path slew, so no clock-slew script exists.
+Closed as well: the top's IR drop (record r15), and `make signoff` from a clean checkout to a verdict
+at both levels (record r16, on commit fb404f2 with 8 threads; its top differed from the working
+build's, which is why every OpenROAD stage now runs on 6 threads).
+
+Open: the top's hold misses at the lane edge and in the output queues (the clock balance ECO's
+swaps made the slow corner's worse) and its 4.5 ps of setup; 43 slew pins on the output queues'
+head multiplexers; 5 clock pins over the clock slew limit and the port skew at the output
+registers; the 56 V7 via markers at the register files' grid edge; the lane's last slew pin; flat
+timing, which follows from the top's misses. A routed ECO whose detailed route holds exists at
+neither level: the top's clock balance ECO swaps threshold voltages only. The top of record r15 was
+built by running the flow's commands on a copy of the working build from the floorplan on (the
+lane and synthesis unchanged), not by `make signoff` from a clean checkout. No project SDC limits
+clock-path slew, so no clock-slew script exists.
 
 ## Building and testing
 
@@ -85,9 +91,10 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make pictures`, `make pictures-routed` | the layout pictures in `runs/` |
 | `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
 
-A stage is rebuilt when the content of its inputs changes. `NUM_CORES` sets the flow's threads
-(4 unless given). The runs of record r14 used 6 and 8 threads, and the lane and the top's stages up
-to global route gave the same figures on both.
+A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage runs on 6 threads,
+because repair and the detailed router give other results at another count (record r16), and
+`NUM_CORES` (4 unless given) sets synthesis alone. `make signoff` takes about 4 hours on this
+machine.
 
 ## Layout of the repository
 
