@@ -19,7 +19,8 @@ levels are routed to GDS. The lane's whole sign-off run passes every check but o
 r15) passes the IR drop (1.36% VDD, 1.17% VSS against 1.4%), misses setup by 4.5 ps and hold by
 29.3 ps (slow) and 21.0 ps (fast), and has 43 slew pins, 5 clock pins over the clock slew limit,
 port skew of 100.5 ps at the output registers and 56 via markers of its new register file grid.
-`make signoff` ran from a clean checkout to a verdict at both levels (record r16). Every miss
+`make signoff` ran from a clean checkout of commit fb404f2, before these top changes, to a verdict
+at both levels (record r16). Every miss
 stands in `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
 
 ## Targets and results
