@@ -50,10 +50,20 @@ esac
 # Cell models
 # The kit ships Verilog for the RVT cells only. The LVT and SLVT cells have the same
 # function, so their models are the RVT ones under the other suffix.
+# The models have no delays, so a flop behind more clock buffers than its neighbour on the chain
+# took the neighbour's new value in the same edge, and two chains of the top lost a bit (record
+# r17). Every flop and latch output therefore gets 50 ps, and the clock tree stays at zero delay.
 rvt_models=("$kit_models"/asap7sc7p5t_*_RVT_TT_*.v "$kit_models/empty.v")
-models=("${rvt_models[@]}")
-for flavour in L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "${rvt_models[@]}" > "$out/cells_$flavour.v"
+models=()
+for flavour in R L SL; do
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+        -e 's/buf (QN, int_fwire_IQN);/buf #0.05 (QN, int_fwire_IQN);/' \
+        -e 's/buf (Q, int_fwire_IQ);/buf #0.05 (Q, int_fwire_IQ);/' \
+        "${rvt_models[@]}" > "$out/cells_$flavour.v"
+    if ! grep -q 'buf #0.05 (QN, int_fwire_IQN)' "$out/cells_$flavour.v"; then
+        echo "check_scan_shift: FAIL (no flop output delay set in the $flavour models)"
+        exit 1
+    fi
     models+=("$out/cells_$flavour.v")
 done
 

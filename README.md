@@ -13,38 +13,37 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). Both
-levels are routed to GDS. The lane's whole sign-off run passes every check but one slew pin
-(335.8 ps against 320 ps). The top routes with no router markers. Its whole sign-off run (record
-r15) passes the IR drop (1.36% VDD, 1.17% VSS against 1.4%), misses setup by 4.5 ps and hold by
-29.3 ps (slow) and 21.0 ps (fast), and has 43 slew pins, 5 clock pins over the clock slew limit,
-port skew of 100.5 ps at the output registers and 56 via markers of its new register file grid.
-`make signoff` ran from a clean checkout of commit fb404f2, before these top changes, to a verdict
-at both levels (record r16). Every miss
-stands in `signoff/pending`. The routed unit is in `runs/ssu_top_routed.png`.
+The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze).
+`make signoff` ran from a clean checkout of commit 0da03a3 to `SIGNOFF OPEN` at both levels
+(record r17): every failed item stands in `signoff/pending`, and the recorded figures held. Of
+our own checks, flat timing failed as pending, and the top's scan shift on a race of the cell
+models in simulation, which is fixed and passes on that run's netlist. The lane passes every
+check but two slew pins (347.8 ps against 320 ps). The top routes with no router markers and meets setup (+5.6 ps) and the IR drop (1.351% VDD, 1.161% VSS against 1.4%).
+It misses hold by 16.6 ps (slow) and 7.7 ps (fast), and has 37 slew pins, 12 clock pins over the
+clock slew limit, port skew of 86.8 ps at the output registers and 56 via markers at its register
+files' grid edge. The routed unit is in `runs/ssu_top_routed.png`.
 
 ## Targets and results
 
-Lane figures come from the whole sign-off run of record r14 (lane built at commit 06175ee, whose
-stages are unchanged since) and top figures from that of record r15, on the top built by the flow
-scripts of commit 069f200. Bench figures are the same at both levels.
+All figures come from the clean `make signoff` run of record r17, on commit 0da03a3. Bench
+figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | throughput, beats per 1000 cycles | at least 1000 | 1000 (bench, workload run; gate level too) | met |
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
-| setup and hold, both modes, SS and FF, lane | closed | setup +20.1 ps, hold +5.0 ps (sign-off, extracted, r14) | met |
-| setup and hold, top | closed | setup -4.5 ps (SS), hold -29.3 ps (SS), -20.2 ps (TT) and -21.0 ps (FF) (sign-off, r15); flat timing across the levels: setup -4.5 ps, hold -37.6 ps (slow) and -15.4 ps (fast) | open (pending) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: 1 pin over 320 ps, 335.8 ps; top: 43 pins, worst 510 ps; top clock slew at TT: 5 pins over 60 ps, worst 107.5 ps; port skew 100.5 ps against 50 ps (r15) | open (pending) |
-| SLVT share of cells | at most 32% | lane 14.9%, top 0%, unit 11.0% routed (r15) | met |
+| setup and hold, both modes, SS and FF, lane | closed | setup +28.1 ps, hold +3.0 ps (sign-off, extracted) | met |
+| setup and hold, top | closed | setup +5.6 ps (SS), hold -16.6 ps (SS), -9.9 ps (TT) and -7.7 ps (FF) (sign-off); flat timing across the levels: setup +5.6 ps, hold -25.7 ps (slow) and -7.7 ps (fast) | open (pending) |
+| slew, capacitance, fanout | within Liberty and SDC | lane: 2 pins over 320 ps, worst 347.8 ps; top: 37 pins, worst 377.4 ps; top clock slew at TT: 12 pins over 60 ps, worst 100.4 ps; port skew 86.8 ps against 50 ps | open (pending) |
+| SLVT share of cells | at most 32% | lane 14.9%, top 0%, unit 11.0% routed | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.33% VDD, 0.27% VSS (r14); top 1.36% VDD, 1.17% VSS; sum 1.69% and 1.44% (r15) | met |
-| cells as placed, whole unit | about 108,000 | 110,926 at placement, +2.7% (4 x 20,547 + 28,738, `make check-cells`); 4 x 22,168 + 31,642 routed | met at placement |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.351% VDD, 1.161% VSS; sum 1.681% and 1.431% | met |
+| cells as placed, whole unit | about 108,000 | 110,919 at placement, +2.7% (4 x 20,547 + 28,731, `make check-cells`); 4 x 22,154 + 31,547 routed | met at placement |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: routing, LVS and grid pass, DRC has 56 V7.AUX.1 markers where the register files' M7 straps end (r15); ASAP7 has no antenna rules | open (pending) |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: routing, LVS and grid pass, DRC has 56 V7.AUX.1 markers at the register files' grid edge; ASAP7 has no antenna rules | open (pending) |
 
 ## What is closed and what is open
 
@@ -57,19 +56,23 @@ checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen ou
 macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen to
 fail on a bad input), `make signoff`, and coverage in CI.
 
-Closed as well: the top's IR drop (record r15), and `make signoff` from a clean checkout to a verdict
-at both levels (record r16, on commit fb404f2 with 8 threads; its top differed from the working
-build's, which is why every OpenROAD stage now runs on 6 threads).
+Closed as well: the top's IR drop (record r15), and `make signoff` from a clean checkout to
+`SIGNOFF OPEN` at both levels with every sign-off miss pending and the recorded figures held
+(record r17, commit 0da03a3, 253 minutes on 6 OpenROAD threads). The clean build differs from the working
+build of records r14 and r15 (its lane has 14 fewer cells), and it is the reference from now on.
 
-Open: the top's hold misses at the lane edge and in the output queues (the clock balance ECO's
-swaps made the slow corner's worse) and its 4.5 ps of setup; 43 slew pins on the output queues'
-head multiplexers; 5 clock pins over the clock slew limit and the port skew at the output
-registers; the 56 V7 via markers at the register files' grid edge; the lane's last slew pin; flat
-timing, which follows from the top's misses. A routed ECO whose detailed route holds exists at
-neither level: the top's clock balance ECO swaps threshold voltages only. The top of record r15 was
-built by running the flow's commands on a copy of the working build from the floorplan on (the
-lane and synthesis unchanged), not by `make signoff` from a clean checkout. No project SDC limits
-clock-path slew, so no clock-slew script exists.
+Open: the top's hold misses from the lanes' outputs into the output queues and on scan steps
+inside them; 37 slew pins on long nets around the output queues; 12 clock pins over the clock
+slew limit and the port skew at the output registers; the 56 V7 via markers at the register
+files' grid edge; the lane's two slew pins; flat timing, which follows from the top's hold misses.
+The top's clock balance ECO (threshold-voltage swaps) costs hold and gains no setup (records r15
+and r17). A slew, setup and hold ECO on the extracted routed wires is to replace it in the next
+rebuild of the top, with a loop that removes the 56 sliver vias (record r18, tried on a copy of
+the top of record r15, not in this commit). The lane's ECO now extracts in a session of its own
+and then routed clean (record r18); it is not yet in the lane's chain to GDS, because a new lane
+means a new top. The top's scan shift check of record r17 failed on a race of the zero-delay
+cell models, and passes on the same netlist since the models' flop outputs have a delay (record
+r17). No project SDC limits clock-path slew, so no clock-slew script exists.
 
 ## Building and testing
 
@@ -83,7 +86,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make kit` | the release kit under `build/kit/asap7`, without `fakeram_256x128` |
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
-| `make eco-lane` | the hold and slew ECO on the routed lane (its route does not hold yet) |
+| `make eco-lane` | the hold and slew ECO on the routed lane, extraction and repair in two sessions (routes clean, not yet in the lane's chain to GDS) |
 | `make eco-top` | the top's clock balance ECO on the routed database (threshold-voltage swaps) |
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
 | `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
