@@ -55,8 +55,17 @@ nets are left as routed. On the extracted wires of record r15, before routing th
 The fast corner keeps a few misses that run from ports, whose nets stay as routed. The first
 attempt's detailed route stopped in its third pass with ``DRT-1231`` (a scan-enable pin without an
 access point), and the final stage then found a resized inverter on top of its neighbour
-(``DPL-0033``): repair had resized locked cells, which legalization then could not move. Resized
-cells are now set free for legalization, and ``check_placement`` runs before the route.
+(``DPL-0033``): repair had resized locked cells, which legalization then could not move. In the
+second attempt resized cells were set free for legalization, and the final stage's placement
+check passed, but the detailed route stopped again after 59 minutes, in the same pass and on the
+same pin, with 939 markers left::
+
+    [ERROR DRT-1231] Pin u_fiber_in.next_rows\[0\]$_DFF_P_/SE does not have access point
+    top_eco: detailed route FAILED: DRT-1231
+
+That flop's scan-enable net was not touched by the ECO. The next step is to route such a net
+again from its guides and restart the router, as far as the router names pins. This ECO is not
+in the chain, and the top's final stage still reads the clock balance ECO's database.
 
 A lost rebuild
 --------------
