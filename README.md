@@ -18,8 +18,8 @@ The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`,
 (record r17): every failed item stands in `signoff/pending`, and the recorded figures held. Of
 our own checks, flat timing failed as pending, and the top's scan shift on a race of the cell
 models in simulation, which is fixed and passes on that run's netlist. The lane passes every
-check but two slew pins (347.8 ps against 320 ps). The top routes with no router markers and meets setup (+5.6 ps) and the IR drop (1.351% VDD, 1.161% VSS against 1.4%).
-It misses hold by 16.6 ps (slow) and 7.7 ps (fast), and has 37 slew pins, 12 clock pins over the
+check but two slew pins (347.8 ps against 320 ps). The top routes with no router markers and
+meets setup (+5.6 ps) and the IR drop (1.351% VDD, 1.161% VSS against 1.4%). It misses hold by 16.6 ps (slow) and 7.7 ps (fast), and has 37 slew pins, 12 clock pins over the
 clock slew limit, port skew of 86.8 ps at the output registers and 56 via markers at its register
 files' grid edge. The routed unit is in `runs/ssu_top_routed.png`.
 
@@ -67,8 +67,9 @@ slew limit and the port skew at the output registers; the 56 V7 via markers at t
 files' grid edge; the lane's two slew pins; flat timing, which follows from the top's hold misses.
 The top's clock balance ECO (threshold-voltage swaps) costs hold and gains no setup (records r15
 and r17). A slew, setup and hold ECO on the extracted routed wires is to replace it in the next
-rebuild of the top, with a loop that removes the 56 sliver vias (record r18, tried on a copy of
-the top of record r15, not in this commit). The lane's ECO now extracts in a session of its own
+rebuild of the top, with a loop that removes the 56 sliver vias (record r18). Its trial on a copy
+of the top of record r15 repaired slew and hold, but its detailed route stopped twice on a pin
+without an access point (DRT-1231), so it is not in the flow yet. The lane's ECO now extracts in a session of its own
 and then routed clean (record r18); it is not yet in the lane's chain to GDS, because a new lane
 means a new top. The top's scan shift check of record r17 failed on a race of the zero-delay
 cell models, and passes on the same netlist since the models' flop outputs have a delay (record
