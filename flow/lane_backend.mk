@@ -26,9 +26,8 @@ $(LANE)/7_route.odb: $(LANE)/7_route.hash
 	$(call run-stage,lane_route.tcl)
 
 # Hold and slew ECO on the routed database: extraction, then repair and routing
-# Not yet in the chain to GDS. With the extraction in the repair's own session its detailed route
-# did not converge (record r11). Split in two, it routed clean (record r18), and it joins the
-# chain with the next rebuild of both levels.
+# With the extraction in the repair's own session its detailed route did not
+# converge (record r11), so the two run in sessions of their own (record r18).
 $(LANE)/7_eco.hash: $(LANE)/7_route.odb $(LANE_SDC) flow/scripts/lane_eco.tcl flow/scripts/lane_eco_apply.tcl FORCE
 	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
 
@@ -37,7 +36,7 @@ $(LANE)/7_eco.odb: $(LANE)/7_eco.hash
 	@$(LANE_ENV) $(OPENROAD) flow/scripts/lane_eco.tcl > $(LANE)/7_eco_extract.log 2>&1 || { tail -30 $(LANE)/7_eco_extract.log; exit 1; }
 	$(call run-stage,lane_eco_apply.tcl)
 
-$(LANE)/8_final.hash: $(LANE)/7_route.odb flow/scripts/lane_final.tcl FORCE
+$(LANE)/8_final.hash: $(LANE)/7_eco.odb flow/scripts/lane_final.tcl FORCE
 	$(call update-hash,$(LANE_GDS_FILES))
 
 $(LANE)/8_final.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"

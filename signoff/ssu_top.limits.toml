@@ -1,7 +1,8 @@
 # ssu_top: the sparse-dense stream unit, four ssu_lane partitions under the shared top logic.
 kind = "block"
 kit = "asap7"
-cells = 32000                   # ceiling: twice the 16,000-cell estimate of the top's own logic
+cells = 32000                   # planned synthesized cells: twice the 16,000-cell estimate of the top's own logic;
+                                # sign-off holds synthesis to 1.5 times this, and no figure bounds the cells added after placement
 
 [timing]
 max_delay_ns = 1.0              # crossings between clk and noc_clk
@@ -85,3 +86,9 @@ min = 4000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 497.232 x 249.480 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 123429
+max = 124670

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 # that have no LEF in the database (CTS-0118).
 set cells_before [count_cells $block]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set cells_tree [count_cells $block]
 
 proc rise_arrival {pin} {

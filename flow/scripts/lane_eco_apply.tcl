@@ -70,14 +70,25 @@ foreach port [$block getBTerms] {
     set_dont_touch [sta::find_net [$port_net getName]]
   }
 }
-repair_design
+# The slew margin covers the difference between this extraction and sign-off's,
+# which saw pins over the limit that the flow's own repair had passed (record r17).
+repair_design -slew_margin 10 -cap_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 4 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "lane_eco: hold repair stopped at its buffer cap"
 }
+# Resized cells are freed for legalization, since a locked cell that grew can
+# overlap its neighbour (DPL-0033 in the top's ECO trial, record r18).
+foreach inst $locked {
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,6 +1,6 @@
 # Lane finishing: fill, supply connections, final views
 set lane_dir $::env(LANE_DIR)
-read_db $lane_dir/7_route.odb
+read_db $lane_dir/7_eco.odb
 source $::env(KIT_DIR)/liberty_suppressions.tcl
 
 define_corners slow fast
