@@ -30,7 +30,7 @@ Runs
 ----
 
 The run is chosen with ``+test=NAME`` and, for the random runs, ``+seed=N``. The cycle counts and
-times are from the lane-level bench build (Verilator 5.046, one thread).
+times are from the lane-level bench build of the last mutants run (Verilator 5.046, one thread).
 
 .. list-table::
    :header-rows: 1
@@ -45,67 +45,67 @@ times are from the lane-level bench build (Verilator 5.046, one thread).
        the window the tensor engine pauses for 16 cycles and the sender idles for 32, so the
        staging queues no longer hold the backlog of the first tile's fill (record r12). It prints
        the throughput figures.
-     - 5,832
-     - 0.45
+     - 5,834
+     - 0.27
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
        the latency figure. Also rows that run past the end of short B fibers and end in the drain,
        rows that must put ``te_last`` on their last match, and trains of rows on one lane (see
        Timing checks).
-     - 12,951
-     - 0.32
+     - 14,584
+     - 0.22
    * - ``backpressure``
      - five ``te_ready`` patterns (random, alternating, long holds, mostly low, bursts) with AXI
        stalls
-     - 8,776
-     - 0.24
+     - 9,351
+     - 0.14
    * - ``limits``
      - rows that overrun the match FIFO while ``te_ready`` is low, on one lane and on four, a B
        fiber of one entry, coordinates 0 and 0xFFFE, pads and short last beats, single-lane masks,
        and a row that closes on a compare of four matches followed by rows without a match
      - 3,165
-     - 0.10
+     - 0.05
    * - ``contexts``
      - eleven tiles per pass with reused contexts, mask 0, tiles without rows and late packets,
        in three passes with and without stalls
-     - 5,655
-     - 0.18
+     - 5,687
+     - 0.11
    * - ``axi``
      - fixed bases and lengths for single 128-beat bursts, 4 KB splits, misaligned bases and the
        top of the address space, error responses of every kind, then random tiles
-     - 3,962
-     - 0.12
+     - 3,768
+     - 0.06
    * - ``core_reset``
      - 24 core resets during a fill, in mid-stream, after a few rows and with an address waiting
        for ``arready``
      - 5,548
-     - 0.14
+     - 0.12
    * - ``noc_reset``
      - 24 NoC resets at varying distances after a data beat, fills read again with their errors
        cleared, and a reset with two fills open
      - 10,757
-     - 0.47
+     - 0.20
    * - ``both_resets``
      - 16 overlapping core and NoC resets with the NoC reset starting before and after the core
        reset
-     - 11,264
-     - 0.40
+     - 11,251
+     - 0.20
    * - ``long_rows``
      - rows of 32 and 64 beats. Rows of 32 beats must keep the port at 950 beats per 1,000 cycles
        or more.
      - 2,586
-     - 0.13
+     - 0.07
    * - ``random`` seed 1
      - 30,000 cycles of random tiles, ``te_ready`` patterns, AXI stalls, gaps at the fiber port,
        reserved beats and random core and NoC resets
-     - 30,679
-     - 0.75
+     - 30,904
+     - 0.56
    * - ``random`` seed 2
      - the same with another seed
-     - 30,490
-     - 0.93
+     - 31,091
+     - 0.67
 
-All twelve runs take about 4.2 s of simulation together, well inside the 40 s set in the design
+All twelve runs take about 2.7 s of simulation together, well inside the 40 s set in the design
 files.
 
 Timing checks
@@ -129,40 +129,47 @@ still runs. A row that waits for the row ahead starts its compares in the cycle 
 closing compare, so its first transfer comes ``11 + k`` cycles after the first beat of the row
 ahead plus that row's closing compare, or after its own first beat if that is later. For example,
 ``{1, 101}`` closes in compare 13, so ``{6}`` sent three cycles behind it must reach the port 25
-cycles after the first beat of ``{1, 101}``. The gap within a train runs from two to eight cycles.
+cycles after the first beat of ``{1, 101}``. One train starts with ``{1, 3, 5, 7, 95, 97, 99, 100}``,
+whose last window holds four real entries that end its beat and no pad. It closes in compare 13,
+so ``{6}`` behind it must again reach the port 25 cycles after the first beat of the row ahead. The gap within a
+train runs from two to ten cycles.
 
 Mutants
 -------
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic, and a mutant is
-caught when some run fails or hangs. The table gives the results of the draw with the default seed
-before and after the checks that the ``latency`` and ``limits`` runs now make.
+caught when some run fails or hangs. The bars are 26 of 30 and 14 of 20. The default draw is the
+one that counts, and the draw with ``--seed 2`` is a second sample. The figures below are from the
+last runs of the commands under Commands, with the bench as it stands.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - before
-     - after
+     - default seed
+     - ``--seed 2``
    * - ``ssu_lane``
      - all
-     - 29 of 30 (96.7%), 2 proved equivalent
-     - 29 of 30 (96.7%), 2 proved equivalent
+     - 29 of 30, 2 proved equivalent
+     - 28 of 30, 1 proved equivalent
    * - ``ssu_lane``
      - control
-     - 16 of 20 (80%)
-     - 17 of 20 (85%)
+     - 17 of 20
+     - 18 of 20
    * - ``ssu_top``
      - all
-     - 27 of 30 (90%), 1 proved equivalent
-     - 29 of 30 (96.7%), 1 proved equivalent
+     - 29 of 30, 1 proved equivalent
+     - 28 of 30, 16 set aside by rule and redrawn
    * - ``ssu_top``
      - control
-     - 16 of 20 (80%)
-     - 19 of 20 (95%)
+     - 19 of 20
+     - 16 of 20, 1 proved equivalent
 
-The new checks catch these mutants:
+Before the row-end and train checks of the ``latency`` and ``limits`` runs, the default draw stood
+at 16 of 20 in the lane's control draw, and at 27 of 30 and 16 of 20 at the top. The train behind
+``{1, 3, 5, 7, 95, 97, 99, 100}`` was added later and lifted the top's ``--seed 2`` control draw
+from 15 to 16 of 20. These checks catch the following mutants, numbered as in the current draws.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +182,13 @@ The new checks catch these mutants:
      - ``limits`` (a closed row's held match makes the next row lose its empty transfer) and
        ``latency`` (empty transfer where ``te_last`` belongs on the last match)
    * - ``ssu_top``
-     - 100, ``one_pending`` stuck at 1 with nothing held
+     - 102, ``one_pending`` stuck at 1 with nothing held
      - ``latency``, empty transfer where ``te_last`` belongs on the last match
    * - ``ssu_top``
-     - 105, ``held_open`` stuck at 0
-     - ``latency``, as for 100
+     - 107, ``held_open`` stuck at 0
+     - ``latency``, as for 102
    * - ``ssu_top``
-     - 107, ``next_ends`` inverted in ``next_at_third``
+     - 109, ``next_ends`` inverted in ``next_at_third``
      - ``latency`` trains, the row behind a two-beat row loads one cycle late
    * - ``ssu_top``
      - 27, one bit of ``last_cat_b`` inverted
@@ -190,14 +197,23 @@ The new checks catch these mutants:
      - 21, one term of ``view_b_real`` forced on
      - ``latency``, rows without a match that run past the end of a B fiber of 100 entries close
        in a later compare than the window rule gives
+   * - ``ssu_top``, ``--seed 2``
+     - 109, ``a_more`` stuck at 1 in ``view_a_first_pad`` of ``u_lane2``
+     - ``latency`` trains, ``{1, 3, 5, 7, 95, 97, 99, 100}`` closes in compare 14 instead of 13, so
+       the row behind it is one cycle late
+
+No mutant of ``held_open`` survives in any of the four draws.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Every survivor left was studied in the RTL. Mutants 30, 103 and 109 of the lane and 11 of the top
-are equivalent at the ports. We also ran mutants 30, 103 and 109 through all twelve runs with every
-transfer and every read burst logged, and the logs match the unmutated design cycle for cycle.
-Mutants 97 and 95 change timing only, and only in cycles that the interface does not time.
+Every survivor of the default draw was studied in the RTL, and none changes anything that the
+interface specification defines. Lane mutants 30, 103 and 109 and top mutant 10 are equivalent for
+all streams that the fiber port allows. Mutants 97 and 95 change timing only, in cycles that the
+interface does not time. To check this, the twelve runs were repeated with all outputs of
+``ssu_top`` logged in each ``clk`` and ``noc_clk`` cycle (``fib_ready``, all ``te_*`` signals,
+``scan_out``, the read address channel and ``rready``). With lane mutants 30, 103 and 109 the logs
+match the unmutated design cycle for cycle.
 
 .. list-table::
    :header-rows: 1
@@ -207,33 +223,49 @@ Mutants 97 and 95 change timing only, and only in cycles that the interface does
      - reason no run catches it
    * - ``ssu_lane``
      - 30, ``ssu_isect.sv:360``, ``wa_real[3]`` stuck at 1 in ``a_end_seen``
-     - Equivalent for legal streams. ``wa_real[3]`` is low only after a pad has entered the A
-       window. Pads fill only the end of a row's last beat, so the first entry of the A view is
-       then a pad too or the row has no beat left, and ``view_a_first_pad`` is already high. Only a
-       beat with a pad ahead of a real entry would show the difference, and the fiber port does
-       not allow one.
+     - Equivalent for legal streams, because ``a_end_seen`` is then ``view_a_first_pad`` alone.
+       ``wa_real[3]`` is low only when the A window reaches past the row's last real entry, into
+       the pads at the end of its last beat or past that beat. The first entry of the A view is
+       then a pad of the same beat, or the last beat has left the beat FIFO, and
+       ``view_a_first_pad`` is high in both cases. Only a pad followed by a real entry in the same
+       row would show the difference, and the fiber port allows pads only at the end of a row's
+       last beat. Giving such a pad a meaning in the interface would not describe the unmodified
+       design either, which takes a pad in the last place of its A window as the end of the row,
+       whatever follows.
    * - ``ssu_lane``
      - 97, ``ssu_isect.sv:620``, ``row_must_read`` stuck at 0
-     - Timing only. At a window of four a refill can wait a cycle, so ``row_must_read`` is high
-       only while the slot word is missing, which happens only after a B-store write has taken
-       the read port. The mutant then lets the next row's start word go first and the running
-       row compares one cycle later, with the same data. The interface says only that the
-       intersector waits while a write holds the store, and its latency rule covers an idle unit,
-       which a unit taking a B fiber is not. In ``workload``, ``noc_reset``, ``long_rows`` and
-       ``random`` some transfers move by one cycle next to B fibers and every check passes.
+     - Timing only, and only next to B fibers. The mutant lets the next row's start-word fetch go
+       ahead of a running row's read of its missing slot word. The two requests meet only when a
+       B-store write has just refused the row's read while the next row's start word was still to
+       be fetched, so without B beats the mutant changes nothing. Next to B fibers it moves
+       transfers both ways. In ``long_rows`` some rows
+       go out up to 22 cycles later on one lane and up to 21 earlier on another, and 489 beats are
+       taken at the fiber port one cycle earlier. In ``workload``, ``noc_reset`` and ``random``
+       transfers move by 1 to 10 cycles. Every lane still sends the same transfers in the same
+       order. Because the mutant is neither always slower nor always faster, no bound on latency or
+       rate separates it from the design. Only a cycle-exact rule for rows next to B beats would,
+       and that rule is the arbitration of the lane's B-store port, which the interface leaves
+       open.
    * - ``ssu_lane``
-     - 103, ``ssu_lane_in.sv:100``, reset value of ``beat_first_q`` at 1
-     - Equivalent. ``beat_first_q`` is stored in the beat FIFO only with a push, and
-       ``beat_valid_q`` is cleared by the same reset. For one cycle after the reset the value
-       reaches ``head_small`` while ``a_head_valid`` is low, and the intersector reads
-       ``a_head_first`` only together with ``a_head_valid``.
+     - 103, ``ssu_lane_in.sv:100``, ``beat_first`` stuck at 1 in the logic of ``beat_first_q``
+     - Equivalent for all beat sequences that the top sends. The mutant marks each beat after the
+       lane's reset as the first of a row (the reset value is unchanged). The intersector takes
+       the next row's first beat from the place right after the running row's last beat (the
+       head, second or third entry of the beat FIFO, or the beat in the input register) and reads
+       the first flag only there. The top marks the beat after each last beat as first
+       (``row_first`` follows ``fib_last`` in ``ssu_fiber_in``), and the lane's reset empties
+       the beat FIFO, so the flag is always set in those places. The fiber port has no first flag
+       of its own, because ``fib_last`` alone delimits the rows, so no port of ``ssu_top`` can show
+       the flag.
    * - ``ssu_lane``
-     - 109, ``ssu_bmem.sv:18``, chip enable of the B store tied high
-     - Equivalent. The macro also reads in cycles where the intersector asks for nothing. The
-       intersector uses read data only in the cycle after a read that it asked for (under
-       ``look_valid`` or ``start_valid``), so the extra reads cost power and nothing else.
+     - 109, ``ssu_bmem.sv:18``, ``write`` stuck at 1 in ``write | read``
+     - Equivalent. The chip enable of the B store is then always high, so the macro reads in each
+       cycle without a write. The intersector uses the read data only in the cycle after a read
+       that it asked for (under ``look_valid`` or ``start_valid``) and keeps it in its held or
+       slot register, so the extra reads cost power and nothing else. The interface says nothing
+       about the activity of the B store.
    * - ``ssu_top``
-     - 11, ``ssu_fiber_in.sv:223``, reset value of ``row_lane`` bit 0 at 1
+     - 10, ``ssu_fiber_in.sv:223``, reset value of ``row_lane`` bit 0 at 1
      - Equivalent. ``row_lane`` is loaded with the lowest lane of the mask at the end of every B
        fiber, and no A beat is steered before that, because ``stage_write`` needs ``active_valid``,
        which the same reset clears.
@@ -248,15 +280,37 @@ Mutants 97 and 95 change timing only, and only in cycles that the interface does
 Another draw
 ~~~~~~~~~~~~
 
-The bars are met on the default draw. With ``--seed 2`` the lane catches 28 of 30 and 18 of 20, and
-the top 28 of 30 and 16 of 20, so the bars hold there too. Of the ten survivors of that draw, five
-are explained: ``refill_possible`` (lane and top) matters
-only when a refill cannot wait, which never happens at this window, ``a_next_first`` in
-``after_row_valid`` is always set when a single-beat row is at the head, the bit forced on in the
-``start_pad`` compare can only make ``start_pad`` rarer and no run sets it at all, and a low bit of the start word cleared on the ``pick_next``
-path starts a row earlier in B, which costs compares but loses no match. The other five
-(``out_credit_q`` and ``beat_last_q`` losing their reset, a ``write_hit`` bit stuck at 1, the
-stage's ``last_grant`` and ``beat_load`` in the trunk) have not been studied in full.
+The draw with ``--seed 2`` leaves these survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - reason no run catches it
+   * - ``ssu_lane``
+     - 30, ``b_last_word`` bit 2 forced on in the ``start_pad`` compare
+     - Equivalent. The mutant can only make ``start_pad`` rarer, and ``start_pad`` is never set,
+       because the trunk only sends start words up to the last word of the fiber.
+   * - ``ssu_lane``
+     - 98, ``a_next_first`` stuck at 1 in ``after_row_valid``
+     - Equivalent, for the reason given for 103. The flag is read only at the place after a
+       row's last beat, where it is always set.
+   * - ``ssu_lane`` and ``ssu_top``
+     - lane 105 and top 101, ``refill_possible`` changed
+     - Equivalent at ``WINDOW`` 4. ``refill_possible`` only matters when a refill cannot wait a
+       cycle, and ``refill_can_wait`` is always true at this window.
+   * - ``ssu_top``
+     - 100, ``beat_last_q`` loses its reset in ``u_lane0``
+     - Equivalent. Every use of the flag is qualified by ``beat_valid_q`` or by a valid bit of the
+       beat FIFO, and both are reset.
+   * - ``ssu_top``
+     - 2, bit 1 of the start word cleared on the ``pick_next`` path of ``u_lane0``
+     - Timing only. The row starts earlier in B, which costs compares but loses no match.
+   * - ``ssu_lane`` and ``ssu_top``
+     - lane 7, ``out_credit_q`` loses its reset, and top 0, 90 and 102 (a ``write_hit`` bit stuck
+       at 1, the stage's ``last_grant`` and ``beat_load`` in the trunk)
+     - Not studied in full.
 
 Coverage
 --------
@@ -276,7 +330,7 @@ The coverage check asks for 90% of the RTL's lines and branches over all runs.
      - ``ssu_isect.sv:787``, the pad arm of ``start_pad``
    * - ``ssu_top``
      - 99.8% (932 of 934)
-     - 99.3% (282 of 284)
+     - 99.3% (284 of 286)
      - ``ssu_isect.sv:787`` as above, and ``ssu_axi_rd.sv:92`` to 97, a NoC reset that comes after
        a flush has ended but before ``core_hold`` has fallen
 
@@ -288,11 +342,15 @@ the fall of ``core_hold``, and no run times a reset that closely.
 Commands
 --------
 
-These commands run the coverage check at each level. The times are wall-clock times on the build
-machine with four jobs.
+These commands run the mutants check with both draws and the coverage check at each level. The
+times are wall-clock times on the build machine with four jobs, while routing runs beside them.
 
 .. code-block:: sh
 
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 4 --out build/verif/mut_lane
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/verif/mut_lane_s2
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 4 --out build/verif/mut_top
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/verif/mut_top_s2
    signoff run signoff/ssu_lane.toml --only coverage -j 4 --out build/verif/cov_lane
    signoff run signoff/ssu_top.toml --only coverage -j 4 --out build/verif/cov_top
 
@@ -304,11 +362,15 @@ machine with four jobs.
    * - lane coverage
      - 30 to 41 s
    * - top coverage
-     - 32 to 43 s
-   * - lane bench and mutants (``--only lock,design,bench,mutants``)
-     - 2 min 0 s to 2 min 15 s
-   * - top bench and mutants (``--only lock,design,bench,mutants``)
-     - 4 min 15 s to 5 min 35 s
+     - 29 to 43 s
+   * - lane bench and mutants, default draw
+     - 1 min 31 s to 1 min 43 s
+   * - lane bench and mutants, ``--seed 2``
+     - 1 min 51 s to 1 min 57 s
+   * - top bench and mutants, default draw
+     - 3 min 6 s to 3 min 28 s
+   * - top bench and mutants, ``--seed 2``
+     - 4 min 28 s to 5 min 51 s
 
 Gaps
 ----
@@ -318,7 +380,7 @@ Gaps
   for their cycle.
 * The bench does not check that a match goes out early only when its lane would otherwise idle,
   except for the directed rows in ``latency``.
-* Five survivors of the draw with ``--seed 2`` have not been studied in full.
+* Four survivors of the draw with ``--seed 2`` have not been studied in full (see Another draw).
 * The ``pick_next`` path of the intersector is taken only about 35 times over all twelve runs,
   because it is needed only when a B-store write has just held up the running row. The mutants
   seen on it so far change timing only.

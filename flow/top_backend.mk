@@ -15,7 +15,7 @@ eco-top: $(TOP)/7_eco.odb
 final-top: $(TOP)/8_final.gds
 
 # Clock trees and timing repair
-$(TOP)/6_cts.hash: $(TOP)/5_place.odb $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS) $(LANE_INSERTION_FILE) flow/scripts/top_cts.tcl FORCE
+$(TOP)/6_cts.hash: $(TOP)/5_place.odb $(TOP_SDC) $(TOP_LIBS) $(TOP_FAST_LIBS) $(LANE_INSERTION_FILE) $(wildcard flow/scripts/top_cts*.tcl) flow/scripts/top_clock.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.hash
@@ -28,13 +28,20 @@ $(TOP)/7_route.hash: $(TOP)/6_cts.odb $(TOP_SDC) flow/scripts/top_route.tcl FORC
 $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
-# Clock balance ECO on the routed database
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_INSERTION_FILE) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl FORCE
-	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+# Slew, setup and hold ECO on the routed database
+# Extraction, repair with incremental routing, and where that router stops on a pin without an
+# access point (DRT-1231), a route of every signal net from the guides, each in a session of its own.
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_reroute.tcl FORCE
+	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
-	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl 2>&1 | tee $(TOP)/7_eco.log | { grep '^top_\|ERROR\|Error' || true; }
-	TOP_DIR=$(TOP) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco_apply.log 2>&1 || { tail -20 $(TOP)/7_eco_apply.log; exit 1; }
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
+	rm -f $(TOP)/7_eco_reroute.log
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { \
+	  grep -q 'DRT-1231' $(TOP)/7_eco.log || { tail -20 $(TOP)/7_eco.log; exit 1; }; \
+	  grep 'DRT-1231' $(TOP)/7_eco.log | head -1; \
+	  $(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_reroute.tcl > $(TOP)/7_eco_reroute.log 2>&1 || { tail -20 $(TOP)/7_eco_reroute.log; exit 1; }; }
+	grep -h '^top_eco' $(TOP)/7_eco.log $$(ls $(TOP)/7_eco_reroute.log 2>/dev/null) || true
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)

@@ -1485,7 +1485,8 @@ module ssu_tb;
     // transfer comes 11 + k cycles after that point. The first row of a train keeps its idle
     // latency. The two-beat row takes its last first-beat entry into the window one compare before
     // it closes, so the row behind it only loads in time when its start word was fetched while the
-    // two-beat row was still on its first beat.
+    // two-beat row was still on its first beat. The row {1, 3, 5, 7, 95, 97, 99, 100} closes in
+    // compare 13 on a window of four real entries that ends its beat, with no pad in the window.
     for (int lane = 0; lane < LANES; lane++) begin
       int even[$];
       int train_sizes[$];
@@ -1503,7 +1504,9 @@ module ssu_tb;
         plan.rows.push_back(listed_row('{1, 101}));
         plan.rows.push_back(listed_row('{301, 303, 305, 307, 309, 311, 313, 315, 316}));
         plan.rows.push_back(listed_row('{6}));
-        train_sizes = '{train_sizes, 2, 2, 2, 3};
+        plan.rows.push_back(listed_row('{1, 3, 5, 7, 95, 97, 99, 100}));
+        plan.rows.push_back(listed_row('{6}));
+        train_sizes = '{train_sizes, 2, 2, 2, 3, 2};
       end
       queue_packet(plan);
       queue_b(plan);

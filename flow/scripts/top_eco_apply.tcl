@@ -1,5 +1,151 @@
-# Top clock balance ECO: the threshold-voltage swaps applied to the routed database
+# Top ECO, second session: slew, setup and hold repair on the extracted routed wires
 set top_dir $::env(TOP_DIR)
 read_db $top_dir/7_route.odb
-source $top_dir/7_eco_swaps.tcl
+source $::env(KIT_DIR)/liberty_suppressions.tcl
+
+define_corners slow fast
+foreach lib $::env(TOP_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(KIT_DIR)/setRC.tcl
+set_dont_use $::env(TOP_DONT_USE)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(TOP_MAX_LAYER) 0.15
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "top_eco: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" $label \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+  }
+}
+
+# Extracted timing
+# One extraction, read back into each corner, because extract_parasitics with two corners loaded
+# annotates only one.
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_eco_routed.spef
+}
+source $top_dir/6_lane_latency.tcl
+report_slack "routed"
+
+# Repair
+# Only new and resized cells move: every other instance is locked through legalization. The
+# ports' nets stay as routed, since a buffer on an input port's net left the lane's router with a
+# broken net (record r11).
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach port [$block getBTerms] {
+  set port_net [$port getNet]
+  if {$port_net ne "NULL" && [$port_net getSigType] ni {POWER GROUND CLOCK}} {
+    set_dont_touch [sta::find_net [$port_net getName]]
+  }
+}
+
+# The slew margin covers the difference between this extraction and sign-off's, which found 37
+# pins over the limit that repair at global route had passed (record r17).
+repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_pin_swap
+report_slack "after slew and setup repair"
+
+# Hold in both modes, with the lanes' arcs 5% early as in the tree stage, because flat timing
+# read the lane edge 9 ps below the top's own timing (record r17).
+unset_case_analysis [get_ports scan_en]
+set lanes [get_cells -filter "ref_name == ssu_lane" *]
+set_timing_derate -cell_delay -early 0.90 $lanes
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "top_eco: hold repair stopped at its buffer cap"
+}
+set_timing_derate -cell_delay -early 0.95 $lanes
+set_case_analysis 0 [get_ports scan_en]
+report_slack "after hold repair, new nets estimated"
+
+# Resized cells are freed for legalization, since a locked cell that grew overlapped its
+# neighbour (DPL-0033, record r18).
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Rewire the nets of new, resized and moved cells
+set added 0
+set changed 0
+set rewired 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne $now} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
+    }
+  }
+}
+puts "top_eco: $added cells added, $changed resized or moved, $rewired nets rewired"
+
+# The router keeps the access points of unchanged cells from the first route, and two trials
+# stopped on scan-enable pins next to new cells without one (DRT-1231, record r18), so every
+# cell's pin access is computed again around the new placement.
+pin_access
+global_route -end_incremental -allow_congestion
+global_connect
+write_db $top_dir/7_eco_placed.odb
+
+# Detailed route
+# Should the router still stop on a pin, top_eco_reroute.tcl routes every signal net again from
+# this database.
+set start [clock seconds]
+detailed_route -output_drc $top_dir/7_eco_drc.rpt -verbose 1
+set markers 0
+if {[file exists $top_dir/7_eco_drc.rpt]} {
+  set report [open $top_dir/7_eco_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts [format "top_eco: detailed route, %d DRC markers, %d s" $markers [expr {[clock seconds] - $start}]]
+
 write_db $top_dir/7_eco.odb

@@ -55,6 +55,61 @@ add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
 
+# Via arrays outside their straps
+# Where a band M7 strap starts at a register file's halo it overlaps an M8 strap of its net by only
+# 30 nm, and pdngen still drops a one-row V7 array there whose cuts stand 1 to 2 nm outside both
+# straps (V7.AUX.1 at sign-off, record r15). Every M7 to M8 array must lie inside an M7 and an M8
+# strap of its own net, and the others are removed.
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set straps(M7) {}
+  set straps(M8) {}
+  set arrays {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M7"} {
+          lappend arrays $shape
+        }
+      } elseif {[[$shape getTechLayer] getName] in {M7 M8}} {
+        lappend straps([[$shape getTechLayer] getName]) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach shape $arrays {
+    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+    lassign [$shape getViaXY] via_x via_y
+    set cuts [lmap box [$via getBoxes] {
+      expr {[[$box getTechLayer] getType] eq "CUT" ? [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+        [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]] : [continue]}
+    }]
+    if {![llength $cuts]} {
+      error "top_pdn: M7 to M8 via at [$shape xMin] [$shape yMin] has no cut"
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]]
+    set inside 0
+    foreach layer {M7 M8} {
+      foreach strap $straps($layer) {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$x0 >= $sx0 && $y0 >= $sy0 && $x1 <= $sx1 && $y1 <= $sy1} {
+          incr inside
+          break
+        }
+      }
+    }
+    if {$inside < 2} {
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+}
+puts "top_pdn: $removed M7 to M8 via arrays outside their straps removed"
+
 # Every macro supply pin reaches the grid
 # A via from M4 (register files) or M6 (lanes) inside the macro's outline counts as a connection.
 set unconnected {}

@@ -65,12 +65,16 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
+# The lanes' arcs are 5% early for hold repair, as in the tree stage.
+set lanes [get_cells -filter "ref_name == ssu_lane" *]
+set_timing_derate -cell_delay -early 0.90 $lanes
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "top_route: hold repair stopped at its buffer cap"
 }
+set_timing_derate -cell_delay -early 0.95 $lanes
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_dir/7_congestion_repair.rpt
