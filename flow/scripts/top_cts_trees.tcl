@@ -109,6 +109,10 @@ foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
     [clock_arrival $pin_name slow] $register_mean(slow)]
 }
 
+# The register files' buffers load the tree, so the slew is mended again before the port registers
+# are balanced.
+size_clock_drivers $clock_slew_limit
+
 # Port registers on leaves of their own
 # Sign-off holds every register on a port path to 50 ps of their clock's mean arrival at each
 # corner. The builder hung a few output registers in the die's south-west corner on a leaf 125 um
@@ -207,6 +211,10 @@ set moved 0
 set new_leaves 0
 set removed_nets {}
 foreach {clock mean entries} [port_register_spread slow] {
+  set old_arrival [dict create]
+  foreach entry $entries {
+    dict set old_arrival [[lindex $entry 0] getName] [lindex $entry 1]
+  }
   set outliers [lmap entry $entries {expr {abs([lindex $entry 1] - $mean) > 35.0 ? [lindex $entry 0] : [continue]}}]
   while {[llength $outliers]} {
     set first [lindex $outliers 0]
@@ -269,6 +277,7 @@ foreach {clock mean entries} [port_register_spread slow] {
 
     # Where the nearest tree nets come too early, buffers in front of the leaf delay it.
     set padding 0
+    set pads {}
     while {[clock_arrival $pin_name slow $clock] < $mean - 10.0 && $padding < 6} {
       set input_net [[$buffer findITerm A] getNet]
       set pad [new_clock_buffer BUFx4_ASAP7_75t_L clkbuf_port_${suffix}_pad_$padding [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu) + 0.27 * ($padding + 1)}]]
@@ -277,9 +286,31 @@ foreach {clock mean entries} [port_register_spread slow] {
       [$pad findITerm A] connect $input_net
       [$pad findITerm Y] connect $pad_net
       [$buffer findITerm A] connect $pad_net
+      lappend pads $pad $pad_net
       estimate_parasitics -placement
       incr padding
     }
+
+    # A new leaf that does not bring its registers at least 5 ps nearer the mean is taken out again.
+    set before_error [expr {abs([dict get $old_arrival [$first getName]] - $mean)}]
+    set after_error [expr {abs([clock_arrival $pin_name slow $clock] - $mean)}]
+    if {$after_error > $before_error - 5.0} {
+      foreach inst $group old_net $old_nets {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $old_net
+      }
+      foreach {pad pad_net} $pads {
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf_net
+      estimate_parasitics -placement
+      puts [format "top_cts: %d port registers from %s kept on their leaf at %.1f ps (slow), mean %.1f ps" \
+        [llength $group] [$first getName] [dict get $old_arrival [$first getName]] $mean]
+      continue
+    }
+
     # A leaf whose registers all moved goes with its buffer, and so do the buffers above it that
     # then drive nothing.
     foreach net [lsort -unique $old_nets] {
@@ -302,7 +333,6 @@ foreach {clock mean entries} [port_register_spread slow] {
   }
 }
 puts "top_cts: $moved port registers on $new_leaves new leaves"
-size_clock_drivers $clock_slew_limit
 foreach corner {slow fast} {
   port_register_spread $corner
 }
