@@ -132,7 +132,8 @@ report_slack "after hold repair"
 # Setup repair takes out buffers, and some long wires it leaves break the slew limit.
 set_case_analysis 0 [get_ports scan_en]
 repair_design
-size_clock_drivers $clock_slew_limit {^clknet_(lane|core_delay)_}
+# Slew report only, since a change to the tree now would undo the hold repair
+size_clock_drivers $clock_slew_limit {.*}
 set cells_final [count_cells $block]
 
 detailed_placement
