@@ -527,6 +527,24 @@ The core clock enters on the west edge and runs along the band to each lane's cl
 tree is balanced against the lanes' insertion delay, which flat timing across the two levels
 checks. ``noc_clk`` reaches only the AXI4 region in the middle of the band.
 
+The top's tree stage runs in four steps. The tree builder first builds the register trees, with
+leaves of at most 30 registers within 40 um. Sign-off holds every clock pin to 60 ps of slew at
+the typical corner, and we build for 55 ps at the slow corner on placement wires, so a clock net
+over that gets its driver one size up, and a buffer's net longer than 80 um (or whose driver is
+already the largest) is split in two. The register files then hang on the tree net whose arrival
+is nearest the register mean. Sign-off also holds the registers on port paths to 50 ps of their
+mean arrival, so a port register more than 35 ps off at the slow corner moves to a new leaf of
+its own clock gate's tree, with buffers in front where the nearest nets come too early, and the
+move is taken back when it gains less than 5 ps. The lanes' clock pins get a branch of their own
+from the port, balanced against the lanes' insertion, and the scan chains are stitched again in
+tree order. Timing repair comes last.
+
+The locked ``cells`` figure of each level is its planned synthesized count. Sign-off holds the
+synthesized logic to 1.5 times it, and the size target counts cells as placed, before clock trees
+and hold repair, so no stage caps the buffers that it adds. Hold repair at the tree, at global
+route and in the routed ECO sees the lanes' own timing arcs 5% earlier, because flat timing read
+the hold across the lane edge 9 ps below what the top read through the lanes' views (record r17).
+
 Known risks
 -----------
 
