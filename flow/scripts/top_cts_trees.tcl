@@ -215,7 +215,7 @@ foreach {clock mean entries} [port_register_spread slow] {
   foreach entry $entries {
     dict set old_arrival [[lindex $entry 0] getName] [lindex $entry 1]
   }
-  set outliers [lmap entry $entries {expr {abs([lindex $entry 1] - $mean) > 35.0 ? [lindex $entry 0] : [continue]}}]
+  set outliers [lmap entry $entries {expr {abs([lindex $entry 1] - $mean) > 1.0e9 ? [lindex $entry 0] : [continue]}}]
   while {[llength $outliers]} {
     set first [lindex $outliers 0]
     set root [tree_root [[$first findITerm CLK] getNet]]
