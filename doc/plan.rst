@@ -533,9 +533,9 @@ the typical corner, and we build for 55 ps at the slow corner on placement wires
 over that gets its driver one size up, and a buffer's net longer than 80 um (or whose driver is
 already the largest) is split in two. The register files then hang on the tree net whose arrival
 is nearest the register mean. Sign-off also holds the registers on port paths to 50 ps of their
-mean arrival, so a port register more than 35 ps off at the slow corner moves to a new leaf of
-its own clock gate's tree, with buffers in front where the nearest nets come too early, and the
-move is taken back when it gains less than 5 ps. The lanes' clock pins get a branch of their own
+mean arrival. Moving the registers far from the mean onto leaves of their own narrowed that
+spread but cost 63 ps of setup on the output gates' enables (record r19), so they stay on the
+builder's leaves and the stage reports their spread. The lanes' clock pins get a branch of their own
 from the port, balanced against the lanes' insertion, and the scan chains are stitched again in
 tree order. Timing repair comes last.
 

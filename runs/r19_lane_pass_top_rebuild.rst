@@ -77,3 +77,37 @@ output gates' enable paths, so the build of record keeps the builder's leaves (c
 and the run with the move was stopped in its detailed route. What limits the spread is the late
 side, registers behind gated branches (the trunk's coordinate words and output-queue entries)
 whose clock gates themselves are clocked late, which a move of their registers cannot mend.
+
+The top's grid
+--------------
+
+``top_pdn.tcl`` now removes every M7 to M8 via array whose cuts do not lie inside an M7 and an M8
+strap of its own net. On the rebuilt grid it found exactly the 16 arrays of record r18, and the
+grid check after it passed on both nets::
+
+    top_pdn: 16 M7 to M8 via arrays outside their straps removed
+    [INFO PSM-0040] All shapes on net VDD are connected.
+
+Routing and the ECO
+-------------------
+
+Repair at global route estimated the top at -15.6 ps of setup, but the routed and extracted top
+read -75.0 ps (TNS -1,840 ps). The worst paths run from the core reset register and the output
+queue's counters to the enable of a copy of an output queue's clock gate, over three wire
+buffers, and the gate is clocked about 260 ps before the launching registers. Repair at global
+route had found 107 slew violations with a 10% margin and mended them, and the ECO then found 112
+more on the extracted wires with the same margin, so the global route's parasitics read the long
+nets short.
+
+The ECO's repair on the extracted wires then estimated::
+
+    top_eco: routed, setup WNS -75.0 ps, TNS -1840.3 ps, hold WNS -28.8 ps, TNS -335.2 ps at the slow corner
+    top_eco: routed, setup WNS 239.8 ps, TNS 0.0 ps, hold WNS -37.6 ps, TNS -1950.2 ps at the fast corner
+    top_eco: after hold repair, new nets estimated, setup WNS -24.8 ps, TNS -24.8 ps, hold WNS 6.5 ps, TNS 0.0 ps at the slow corner
+    top_eco: after hold repair, new nets estimated, setup WNS 239.8 ps, TNS 0.0 ps, hold WNS -22.7 ps, TNS -203.9 ps at the fast corner
+    top_eco: 330 cells added, 69 resized or moved, 463 nets rewired
+
+Its detailed route, after ``pin_access`` had recomputed every cell's access points, ended its
+first pass with 13,416 markers, as many as the first route (13,273), so it routes the whole die
+again and takes as long as the first route (101 minutes). It had not finished when this record
+was written, and nothing of it is signed off.

@@ -143,8 +143,8 @@ global_connect
 
 # Figures
 estimate_parasitics -placement
-puts [format "top_cts: %d cells placed, %d after the register trees, %d after the port leaves, %d after the lane branch, %d after electrical repair, %d after setup repair, %d after hold repair, %d after the last electrical repair" \
-  $cells_placed $cells_tree $cells_port_leaves $cells_branch $cells_design $cells_setup $cells_hold $cells_final]
+puts [format "top_cts: %d cells placed, %d after the register trees, %d after the lane branch, %d after electrical repair, %d after setup repair, %d after hold repair, %d after the last electrical repair" \
+  $cells_placed $cells_tree $cells_branch $cells_design $cells_setup $cells_hold $cells_final]
 foreach corner {slow fast} {
   report_clock_skew -setup -scenes $corner -digits 1
   report_clock_skew -hold -scenes $corner -digits 1

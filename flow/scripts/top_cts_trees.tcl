@@ -113,12 +113,11 @@ foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
 # are balanced.
 size_clock_drivers $clock_slew_limit
 
-# Port registers on leaves of their own
-# Sign-off holds every register on a port path to 50 ps of their clock's mean arrival at each
-# corner. The builder hung a few output registers in the die's south-west corner on a leaf 125 um
-# from its parent, behind a buffer of its wire repair, 87 ps late (records r15 and r17). A port
-# register more than 35 ps off its clock's mean at the slow corner moves to a new leaf beside it,
-# fed from a buffered net of its own clock gate's tree whose arrival puts the leaf on the mean.
+# Port registers
+# Sign-off holds every register on a port path to 50 ps of its clock's mean arrival at each corner.
+# Moving the registers far from the mean onto leaves of their own brought the slow corner's spread
+# only to -27/+64 ps and cost 63 ps of setup at global route (record r19), so the builder's leaves
+# stay and the spread is reported here.
 set port_registers [dict create]
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -176,7 +175,6 @@ proc port_register_spread {corner} {
     }
     dict lappend arrivals $clock [list $inst [clock_arrival $name/CLK $corner $clock]]
   }
-  set result {}
   dict for {clock entries} $arrivals {
     set values [lmap entry $entries {lindex $entry 1}]
     set total 0.0
@@ -186,154 +184,9 @@ proc port_register_spread {corner} {
     set mean [expr {$total / [llength $values]}]
     puts [format "top_cts: %d port registers on %s, %.1f to %.1f ps against a mean of %.1f ps at the %s corner" \
       [llength $values] $clock [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $corner]
-    lappend result $clock $mean $entries
-  }
-  return $result
-}
-
-set leaf_candidates {}
-foreach port {clk noc_clk} {
-  foreach net [clock_tree_nets $port] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend leaf_candidates [list $net $x $y [clock_arrival [$inst getName]/Y slow $port] [tree_root $net]]
   }
 }
 
-set moved 0
-set new_leaves 0
-set removed_nets {}
-foreach {clock mean entries} [port_register_spread slow] {
-  set old_arrival [dict create]
-  foreach entry $entries {
-    dict set old_arrival [[lindex $entry 0] getName] [lindex $entry 1]
-  }
-  set outliers [lmap entry $entries {expr {abs([lindex $entry 1] - $mean) > 1.0e9 ? [lindex $entry 0] : [continue]}}]
-  while {[llength $outliers]} {
-    set first [lindex $outliers 0]
-    set root [tree_root [[$first findITerm CLK] getNet]]
-    set group {}
-    set rest {}
-    foreach inst $outliers {
-      if {[llength $group] < 30 && [tree_root [[$inst findITerm CLK] getNet]] eq $root && [distance $first $inst] <= [um 40]} {
-        lappend group $inst
-      } else {
-        lappend rest $inst
-      }
-    }
-    set outliers $rest
-
-    set sum_x 0
-    set sum_y 0
-    foreach inst $group {
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set leaf_x [expr {$sum_x / [llength $group]}]
-    set leaf_y [expr {$sum_y / [llength $group]}]
-    set candidates [lmap candidate $leaf_candidates {
-      expr {[lindex $candidate 4] eq $root && [lindex $candidate 0] ni $removed_nets ? $candidate : [continue]}
-    }]
-    if {![llength $candidates] && [$root getFirstOutput] ne "NULL"} {
-      set gate [[$root getFirstOutput] getInst]
-      lassign [$gate getLocation] x y
-      set candidates [list [list $root $x $y [clock_arrival [$gate getName]/GCLK slow $clock] $root]]
-    }
-    set suffix [regsub -all {[^A-Za-z0-9]+} [$first getName] _]
-    set buffer [new_clock_buffer BUFx6f_ASAP7_75t_L clkbuf_port_$suffix [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}]]
-    set leaf_net [new_clock_net clknet_port_$suffix]
-    [$buffer findITerm Y] connect $leaf_net
-    set old_nets {}
-    foreach inst $group {
-      set clock_pin [$inst findITerm CLK]
-      lappend old_nets [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $leaf_net
-    }
-    set pin_name "[$first getName]/CLK"
-    set delay 25.0
-    foreach pass {guess measured} {
-      set early [lmap candidate $candidates {expr {[lindex $candidate 3] + $delay <= $mean + 10.0 ? $candidate : [continue]}}]
-      set source [nearest_arrival $early $leaf_x $leaf_y $delay $mean 80]
-      if {$source eq ""} {
-        set source [nearest_arrival $candidates $leaf_x $leaf_y $delay $mean 80]
-      }
-      if {$source eq ""} {
-        error "top_cts: no tree net of [$first getName]'s clock gate within 80 um"
-      }
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $source 0]
-      estimate_parasitics -placement
-      set delay [expr {[clock_arrival $pin_name slow $clock] - [lindex $source 3]}]
-    }
-
-    # Where the nearest tree nets come too early, buffers in front of the leaf delay it.
-    set padding 0
-    set pads {}
-    while {[clock_arrival $pin_name slow $clock] < $mean - 10.0 && $padding < 6} {
-      set input_net [[$buffer findITerm A] getNet]
-      set pad [new_clock_buffer BUFx4_ASAP7_75t_L clkbuf_port_${suffix}_pad_$padding [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu) + 0.27 * ($padding + 1)}]]
-      set pad_net [new_clock_net clknet_port_${suffix}_pad_$padding]
-      [$buffer findITerm A] disconnect
-      [$pad findITerm A] connect $input_net
-      [$pad findITerm Y] connect $pad_net
-      [$buffer findITerm A] connect $pad_net
-      lappend pads $pad $pad_net
-      estimate_parasitics -placement
-      incr padding
-    }
-
-    # A new leaf that does not bring its registers at least 5 ps nearer the mean is taken out again.
-    set before_error [expr {abs([dict get $old_arrival [$first getName]] - $mean)}]
-    set after_error [expr {abs([clock_arrival $pin_name slow $clock] - $mean)}]
-    if {$after_error > $before_error - 5.0} {
-      foreach inst $group old_net $old_nets {
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $old_net
-      }
-      foreach {pad pad_net} $pads {
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $pad_net
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $leaf_net
-      estimate_parasitics -placement
-      puts [format "top_cts: %d port registers from %s kept on their leaf at %.1f ps (slow), mean %.1f ps" \
-        [llength $group] [$first getName] [dict get $old_arrival [$first getName]] $mean]
-      continue
-    }
-
-    # A leaf whose registers all moved goes with its buffer, and so do the buffers above it that
-    # then drive nothing.
-    foreach net [lsort -unique $old_nets] {
-      while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getFirstOutput] ne "NULL"} {
-        set old_buffer [[$net getFirstOutput] getInst]
-        if {![string match BUF* [[$old_buffer getMaster] getName]]} {
-          break
-        }
-        set input_net [[$old_buffer findITerm A] getNet]
-        odb::dbInst_destroy $old_buffer
-        lappend removed_nets $net
-        odb::dbNet_destroy $net
-        set net $input_net
-      }
-    }
-    puts [format "top_cts: %d port registers from %s on a new leaf from %s behind %d more buffers at %.1f ps (slow), mean %.1f ps" \
-      [llength $group] [$first getName] [[lindex $source 0] getName] $padding [clock_arrival $pin_name slow $clock] $mean]
-    incr moved [llength $group]
-    incr new_leaves
-  }
-}
-puts "top_cts: $moved port registers on $new_leaves new leaves"
 foreach corner {slow fast} {
   port_register_spread $corner
 }
-set cells_port_leaves [count_cells $block]

@@ -89,6 +89,18 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# New and resized cells keep a site clear on each side, so that their pins do not take the access
+# points that the first route gave their unchanged neighbours.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  set_placement_padding -instances [lmap name $moved {sta::find_instance $name}] -left 1 -right 1
+}
 detailed_placement
 check_placement
 foreach inst $locked {
@@ -123,17 +135,12 @@ foreach inst [$block getInsts] {
 }
 puts "top_eco: $added cells added, $changed resized or moved, $rewired nets rewired"
 
-# The router keeps the access points of unchanged cells from the first route, and two trials
-# stopped on scan-enable pins next to new cells without one (DRT-1231, record r18), so every
-# cell's pin access is computed again around the new placement.
-pin_access
 global_route -end_incremental -allow_congestion
 global_connect
 write_db $top_dir/7_eco_placed.odb
 
 # Detailed route
-# Should the router still stop on a pin, top_eco_reroute.tcl routes every signal net again from
-# this database.
+# Should the router stop on a pin, top_eco_reroute.tcl routes again from this database.
 set start [clock seconds]
 detailed_route -output_drc $top_dir/7_eco_drc.rpt -verbose 1
 set markers 0
