@@ -141,6 +141,7 @@ check-256x128-bad:
 -include flow/lane_backend.mk
 -include flow/top_backend.mk
 -include flow/signoff.mk
+-include flow/views.mk
 
 # Landing checks
 .PHONY: ci bench check-floorplan-lane-bad

@@ -14,26 +14,68 @@ Views
 Both levels are built from the same checkout on the release kit, in which the withdrawn
 ``fakeram_256x128`` has no views. The chip must use the same kit.
 
-=================  ==========================================  ==================================
-view               content                                     used for
-=================  ==========================================  ==================================
-LEF                abstract with pins and obstructions         chip floorplan and routing
-Liberty            timing model, one file per corner           chip timing
-netlist            Verilog of the final layout                 gate simulation, equivalence
-GDS                layout                                      chip assembly, DRC and LVS
-SPEF               parasitics, one file per corner             flat timing
-SDC                constraints, one file per mode              chip timing budgets
-=================  ==========================================  ==================================
+``make views`` writes the views of both levels from their final databases, into
+``build/views/ssu_lane/`` and ``build/views/ssu_top/`` (``make views-lane`` and ``make views-top``
+for one level). A view is written again whenever the content of its inputs changes, and views are
+not committed. The chip needs only the top's views. The top's own build reads a separate LEF and
+Liberty of the lane (``make lane-views``). The names below are those of the top, and the lane's
+views are named the same way after ``ssu_lane``.
 
-The Makefile builds these views for both levels from the routed databases. None of them has been
-built yet, and the block is not signed off. The lane's views are used inside the top's build, and
-the chip needs only the top's.
+========================  ============================================  ============================
+file                      content                                       used for
+========================  ============================================  ============================
+``ssu_top.gds``           the final layout, with the lanes' layout      chip assembly, DRC and LVS
+``ssu_top.lef``           abstract with signal and supply pins and      chip floorplan and routing
+                          obstructions over every layer in use
+``ssu_top_slow.lib``      timing model, functional mode, slow corner    chip timing
+``ssu_top_typical.lib``   the same at the typical corner                chip timing
+``ssu_top_fast.lib``      the same at the fast corner                   chip timing
+``ssu_top.v``             netlist without fillers, taps and decaps      gate simulation, equivalence
+``ssu_top.pg.v``          netlist with supply pins and every cell       LVS, power analysis
+``ssu_top.spef``          parasitics of the final layout                flat timing
+``ssu_top.func.sdc``      functional constraints                        chip timing budgets
+``ssu_top.shift.sdc``     scan shift constraints                        chip timing budgets
+========================  ============================================  ============================
 
-Each Liberty model is written in a session with only its own corner loaded, because with several
-corners loaded every model would get the slow corner's clock-to-output times. The SDC for that
-step has no driving cell on the clock port, which would otherwise be counted into every arc
-(about 25 ps on ASAP7). The kit's SRAM Liberty files are typical only, and timing on macro paths
-at the slow corner is an estimate.
+The GDS, the SPEF and the SDC files are copies of the final stage's layout and extraction and of
+the constraints. The SRAM macros have no layout in the kit and stay empty cells in the GDS. The
+other views are written by OpenROAD from the final database, on 4 threads. The abstract comes from
+``write_abstract_lef -bloat_occupied_layers``, so every layer that the block uses carries one
+obstruction over the whole block. The two netlists come from ``write_verilog``, once without the
+physical cells and once with ``-include_pwr_gnd`` and all of them. The final stage extracts the
+routed wires with the kit's RC rules, which hold a single extraction corner, so one SPEF serves
+all three timing corners.
+
+Each Liberty model is written with ``write_timing_model`` in a session with only its own corner
+loaded, because with several corners loaded every model would get the slow corner's
+clock-to-output times and the fast model would hide hold at the chip. The SDC for that step is
+the functional one without driving cells, because a driving cell on the clock port would be
+counted into every arc (about 25 ps on ASAP7). The session reads the final extraction, and the
+top's session also reads the lanes' own model of the same corner, so the top's setup, hold and
+clock-to-output arcs are taken against ``clk`` and ``noc_clk`` at the block's pins, through the
+built trees and the lanes. The kit's SRAM Liberty files are typical only, and timing on macro
+paths at the slow corner is an estimate.
+
+The SDC files set their port budgets against the registers' mean clock arrival with
+``at_mean_arrival``, which they load from the sign-off installation. A chip timing run must
+provide that procedure or replace those budgets with fixed latencies.
+
+The lane's views were written with ``make views-lane`` from the lane's final database of the
+build of record r20, whose lane sources are those of commit 861e75c, and read back as follows.
+Its timing models equal byte for byte those that the top's build reads. The top's views have not been built yet, and the block is not
+signed off.
+
+=================  ===================================================================
+lane view          result
+=================  ===================================================================
+LEF                587 pins, VDD and VSS on M6, one obstruction on each of M1 to M6
+Liberty            cell ``ssu_lane`` with 585 signal pins and 169 clock-to-output arcs
+clock-to-output    347 to 511 ps slow, 258 to 375 ps typical, 206 to 295 ps fast
+                   (at 1.44 fF)
+netlists           22,178 instances, and 218,935 with fillers and taps, both linked
+                   against the kit's LEF
+withdrawn macro    none in either netlist or the LEF
+=================  ===================================================================
 
 Clocks
 ------

@@ -59,7 +59,7 @@ check-ir-sum-bad:
 # Hours long and outside CI. Every step runs whatever the earlier ones gave, and the summary
 # lists each one. A signoff run that ends SIGNOFF OPEN counts as open, which does not fail the target.
 SIGNOFF_STEPS := build/checks/signoff_steps
-SIGNOFF_ORDER := final-lane lane-views signoff-lane final-top signoff-top \
+SIGNOFF_ORDER := final-lane lane-views signoff-lane final-top signoff-top views \
   flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum \
   floorplan-lane floorplan-top slvt cells scan-lane scan-top reset-x no-256x128
 

@@ -1,0 +1,166 @@
+Owerri-SSU dense tile rebanking
+===============================
+
+Each lane keeps the dense tiles of its two contexts in a ping-pong pair of buffers. A buffer holds
+256 rows of 128 bits (eight 16-bit elements) and is written one row a cycle by the fill bus and
+read one row a cycle by the gather. The buffer of one context is filled while the rows of the
+other are gathered.
+
+The ASAP7 release kit withdrew the 256x128 single-port macro ``fakeram_256x128``, which was to hold
+a whole buffer. Each buffer is now banked on two ``fakeram_256x64``, and no netlist or database of
+the unit may hold an instance of the withdrawn shape.
+
+Banking
+-------
+
+Each context has one buffer, and each buffer is two macros side by side. The low macro holds row
+bits 0 to 63 and the high macro bits 64 to 127. Both take the same address, chip enable and write
+enable, so a row is still written in one cycle and read in one cycle.
+
+=======  =================================  ======  ===========================
+context  instance                           bits    content
+=======  =================================  ======  ===========================
+0        ``u_dense.g_context[0].u_low``     63:0    elements 0 to 3 of each row
+0        ``u_dense.g_context[0].u_high``    127:64  elements 4 to 7 of each row
+1        ``u_dense.g_context[1].u_low``     63:0    elements 0 to 3 of each row
+1        ``u_dense.g_context[1].u_high``    127:64  elements 4 to 7 of each row
+=======  =================================  ======  ===========================
+
+A buffer's address is the fill row while the buffer is written and the gather's row otherwise.
+A buffer is not written and read in the same cycle, because the gather reads a context only while
+its ``ctx_ready`` is high, and a context is filled again only after it has been released. A register
+keeps the context of the last read and selects which buffer's output reaches the lane's output
+register.
+
+Latency
+-------
+
+The banking adds no register and no cycle. The address and enables reach both macros of a buffer
+in the same cycle, and the two halves come out together. The edges below are those of the
+latency table in the Owerri-SSU design plan (Latency), counted from the edge at which the fiber
+port takes the row's first beat.
+
+======================================  ===================  ======================
+event                                   ``fakeram_256x128``  two ``fakeram_256x64``
+======================================  ===================  ======================
+match written into the match FIFO       edge 8               edge 8
+dense read address taken by the macros  edge 9               edge 9
+row in the lane's output register       edge 10              edge 10
+the tensor engine takes the row         edge 12              edge 12
+======================================  ===================  ======================
+
+A row whose first match lies in its first compare therefore still reaches the tensor engine 12
+cycles after its first beat, and a row whose first event lies in compare ``k`` after ``11 + k``
+cycles, as the Owerri-SSU interface specification (Latency) requires.
+
+Area and power
+--------------
+
+==================================  ===================  ======================
+figure                              ``fakeram_256x128``  two ``fakeram_256x64``
+==================================  ===================  ======================
+macros a buffer                     1                    2
+dense macros a lane                 2                    4
+macros in the unit, all shapes      16                   24
+size of one macro (um)              16.72 x 84           16.72 x 42
+macro area a buffer (um2)           1,404.5              1,404.5
+macro power a buffer                no figure given      6 mW
+==================================  ===================  ======================
+
+The macro area is unchanged. For IR analysis the specification takes 3 mW for each
+``fakeram_256x64`` and 4 mW for each ``fakeram7_64x256``, with every macro accessed in every
+cycle, and it gives no figure for the withdrawn shape. The dense tile then draws 12 mW a lane,
+the lane's macros 16 mW with the B store, and the unit's macros 76 mW with the top's four register
+files at 3 mW each. These are assumed figures and not the result of a power analysis of the
+macros, whose Liberty files are typical only.
+
+IR drop
+-------
+
+Every layout in the runs table was built with the rebanked tile, so no IR figure compares the two
+forms. The figures below changed through the power grids. Each comes from a whole sign-off run on
+the macro power above, in which the lane draws 40.6 mW at the workload (record r11). Record r11
+calls the lane's power and IR figures estimates because the macros have typical views only, and
+the same holds for the top's.
+
+==========================  ======  ===============  ====================================
+level                       record  VDD / VSS        change
+==========================  ======  ===============  ====================================
+``ssu_lane``, first run     r11     1.47 / 0.69%     over the lane's 0.6%
+``ssu_lane``, second run    r11     0.33 / 0.27%     macro halo 0.15 um, M5 every 2.7 um
+``ssu_lane``                r19     0.330% (VDD)     unchanged since record r11
+``ssu_top``                 r14     5.13 / 5.51%     over the top's 1.4%
+``ssu_top``                 r15     1.36 / 1.17%     M8 and M9 every 5.4 um, new grids
+``ssu_top``, clean build    r17     1.351 / 1.161%   rebuilt from a clean checkout
+both levels, sum per rail   r17     1.681 / 1.431%   within the 2%
+==========================  ======  ===============  ====================================
+
+One of the lane's first hot spots belonged to the dense tile. The VSS drop of the first run in
+record r11 peaked at a clock buffer of the dense macros' own clock chain
+(``clkbuf_sram_u_dense_g_context_0_u_high_5``), halfway between M5 straps 5.4 um apart. Those
+straps now stand 2.7 um apart. The 1.31% that record r15 gives for the top's new grid was a hand
+estimate on a scratch grid, and sign-off then read 1.36%.
+
+Placement in the lane
+---------------------
+
+The four macros stand in a row along the lane's north edge as two facing pairs, one pair a
+buffer, with context 0 in the west. The kit's macros have all their signal pins on the west edge,
+so the west macro of each pair is mirrored (MY), and the pins of both face a channel of 8.27 um
+between them. The pins stand on M4 tracks, and a strip of 1.30 um along each pin edge is kept
+for hold buffers. The B store stands on the west edge below the row. In the lane's current build,
+started on commit a4ec272, the floorplan stage placed them as follows, on a die of
+85.644 x 162.270 um.
+
+==================================  ======  ===========  ===================
+instance                            shape   orientation  lower left (um)
+==================================  ======  ===========  ===================
+``u_dense.g_context[0].u_high``     256x64  MY           (1.080, 118.800)
+``u_dense.g_context[0].u_low``      256x64  R0           (26.082, 118.800)
+``u_dense.g_context[1].u_high``     256x64  MY           (42.822, 118.800)
+``u_dense.g_context[1].u_low``      256x64  R0           (67.824, 118.800)
+``u_bmem.u_ram``                    64x256  MY           (1.080, 62.640)
+==================================  ======  ===========  ===================
+
+The floorplan stage stops with an error unless the lane holds exactly four ``fakeram_256x64``
+and one ``fakeram7_64x256``.
+
+Verification
+------------
+
+The ``latency`` run of the testbench times every row sent into an idle unit against ``11 + k``
+from the reference model, cycle for cycle, and each row of a train on one lane against the row
+ahead (Owerri-SSU verification, Timing checks). Every run also checks the content of each
+gathered row. The memory model returns each dense element as a hash of its byte address, so a
+half row in the wrong macro or from the wrong buffer fails the scoreboard.
+
+We ran ``make bench`` (``signoff run signoff/ssu_top.toml --only lock,design,bench -j 4``) on
+commit a4ec272, whose RTL, model and testbench were unmodified in the checkout. All twelve runs
+passed, and the ``latency`` run printed, among its timed rows::
+
+    latency: tile 0 row 1 on lane 1, 2 entries, first event in compare 1: 12 cycles, model 12
+    latency: tile 0 row 4 on lane 0, 2 entries, first event in compare 2: 13 cycles, model 13
+    largest latency over every timed row: 29 cycles
+    FIGURE latency_cycles 12
+    BENCH PASS
+    summary: 0 core resets, 0 NoC resets, 14584 clk cycles
+
+==========================================  ===========================
+``latency`` run                             result
+==========================================  ===========================
+idle rows timed against the model           71, all equal to the model
+idle rows in their first compare            26, all 12 cycles
+rows in trains timed against the row ahead  140, all as expected
+latency figure                              12 cycles
+bench check                                 16 of 16 items passed
+==========================================  ===========================
+
+The withdrawn-macro check (``make check-256x128``) fails when a netlist, DEF, LEF or list of LEF
+files names ``fakeram_256x128``, or when a database holds it as a master or an instance. We ran
+its script on the two synthesized netlists of the current build, on the lane's final netlist, DEF
+and database, and on the lane's views (both netlists and the LEF), and it passed on all eight.
+``make check-256x128-bad`` showed the check failing on a netlist that holds the macro.
+
+The gate-level bench, the sign-off runs and the mutants were not run for this note, and
+``make check-256x128`` was not run over the whole build while stages were still writing their
+databases. The IR figures are taken from the records named and were not measured again.

@@ -63,7 +63,6 @@ synthesized count, not a bound on added cells), the top's tree stage split by st
 Open: {{OPEN_TOP}}
 
 ## Building and testing
-## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, ORFS in `$FLOW_HOME`,
 Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` holds every result.
@@ -78,15 +77,17 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make eco-lane` | the hold and slew ECO on the routed lane, extraction and repair in two sessions, in the lane's chain to GDS |
 | `make eco-top` | the top's slew, setup and hold ECO on the extracted routed wires: extraction, repair and incremental route in sessions of their own, and a route of every signal net from the guides where the router stops on a pin without an access point |
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
+| `make views`, `make views-lane`, `make views-top` | the hand-off views of each level under `build/views/`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF and the SDC of each mode |
 | `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
 | `make signoff` | every level to GDS, both whole sign-off runs and our own checks (hours, outside CI) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
 | `make pictures`, `make pictures-routed` | the layout pictures in `runs/` |
 | `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
 
-A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage runs on 6 threads,
-because repair and the detailed router give other results at another count (record r16), and
-`NUM_CORES` (4 unless given) sets synthesis alone. `make signoff` takes about 4 hours on this
+A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage runs on a fixed
+thread count, because repair and the detailed router give other results at another count (record
+r16): 6 threads, and 12 for the top's routing sessions. `NUM_CORES` (4 unless given) sets
+synthesis alone. `make signoff` takes about 4 hours on this
 machine.
 
 ## Layout of the repository
