@@ -34,6 +34,10 @@ r19     ssu_lane    sign-off         +19.5       0            +4.7 FF   0       
 r19     ssu_top     global route *4  -78.9       -625.6       -8.4 FF   0            stopped   497.2 x 249.5             25,674 / \-
 r19     ssu_top     global route     -15.6       -51.4        -7.5 FF   0            \-        497.2 x 249.5             25,674 / 32,191
 r19     ssu_top     routed           -75.0       -1,840.3     -37.6 FF  0            0         497.2 x 249.5             25,674 / 32,191
+r20     ssu_lane    sign-off         +19.5       0            +4.7 FF   0            0         85.6 x 162.3              20,301 / 22,173
+r20     ssu_top     global route     -29.6       -442.5       -13.3 FF  0            \-        497.2 x 249.5             25,666 / 32,201
+r20     ssu_top     global route *5  -44.4       -290.2       -5.0 FF   0            \-        497.2 x 249.5             25,666 / \-
+r20     ssu_top     sign-off *6      -29.1       -56.1        -28.9 FF  0            0         497.2 x 249.5             25,666 / 32,201
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -42,10 +46,15 @@ of the rebuilt ECO final and the top with its new power grid and clock leaves, r
 first ``make signoff`` from a clean checkout to a verdict, record r17 the first one that ended
 ``SIGNOFF OPEN`` at both levels, record r18 the ECO stages in two sessions and a top rebuild
 whose detailed router ran out of memory, record r19 the lane's sign-off with its ECO in the chain
-and the top with its new tree stage.
+and the top with its new tree stage, record r20 the rebuild on 12 routing threads, the stopped ECO
+route and the clock-gate trials.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
 \*\*\* V7.AUX.1 markers at the register files' grid edge (record r15).
 
 \*4 with port registers moved to leaves of their own, stopped in its detailed route (record r19).
+
+\*5 with clock gate copies hung for their registers, a trial on the tree stage (record r20).
+
+\*6 the routed top before its ECO, whose detailed route stopped on DRT-1231 (record r20).

@@ -13,19 +13,23 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze).
-The lane is signed off: `signoff run signoff/ssu_lane.toml` gave `SIGNOFF PASS` on the lane
-rebuilt with its routed ECO in the chain (record r19, build of commit c5aaff9, lane stages
-unchanged since fb2d316). The top was rebuilt in the same working build with a new clock tree
-stage, its grid without the sliver vias and a slew, setup and hold ECO on the extracted wires
-(record r19, commit 3328c4f). {{TOP_STATUS}} The last `make signoff` from a clean checkout is
-still that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both levels), and none has been run
-on the current commit.
+The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The
+lane is signed off: `signoff run signoff/ssu_lane.toml` gave `SIGNOFF PASS` on the lane rebuilt in
+record r20 (commit 861e75c; the lane's stages and figures are those of record r19). The top was
+rebuilt in the same working build (record r20, commit 861e75c). Its ECO's detailed route stopped
+twice on pins without an access point (DRT-1231), so the top of record was finished from its routed
+database before the ECO, and its sign-off run gave `SIGNOFF FAIL` (record r20). Of its three failed
+checks, drc failed only because the pending list still held the grid's sliver-via row, which that
+run found cleared, levels because the lane's own run lay in another build folder, and record because
+the recorded figures are those of record r17. No `make signoff` from a clean checkout has been run
+on the current commit. The last one is that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both
+levels).
 
 ## Targets and results
 
-Lane figures come from the sign-off run of record r19. Top figures come from the top of record r19
-(commit 3328c4f) {{TOP_SOURCE}}. Bench figures are the same at both levels.
+Lane figures come from the lane's sign-off run of record r20, top figures from the top's sign-off
+run of record r20 on its database before the ECO, both built from commit 861e75c. Bench figures
+are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -33,34 +37,52 @@ Lane figures come from the sign-off run of record r19. Top figures come from the
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | {{TOP_TIMING}} | open (pending) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: none over; {{TOP_ELECTRICAL}} | lane met; top open (pending) |
-| SLVT share of cells | at most 32% | {{SLVT}} | {{SLVT_STATE}} |
+| setup and hold, top | closed | setup -29.1 ps SS; hold -10.8 ps SS, -12.9 ps TT, -28.9 ps FF (sign-off, extracted, both modes) | open (pending) |
+| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: 43 pins over 320 ps at SS, worst 399.9 ps | lane met; top open (pending) |
+| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top: clock slew 48.7 ps (met), port skew 80.3 ps SS | lane met; top port skew open (pending) |
+| SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD; {{TOP_IR}} | {{IR_STATE}} |
-| cells as placed, whole unit | about 108,000 | {{CELLS}} | {{CELLS_STATE}} |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.205% VDD, 1.056% VSS; sum 1.535% VDD | met |
+| cells as placed, whole unit | about 108,000 | 110,923 (4 x 20,547 + 28,735, +2.7%) | met |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: {{TOP_LAYOUT}}; ASAP7 has no antenna rules | {{LAYOUT_STATE}} |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: DRC 0 judged markers on 250 of 1,250 windows, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
 ## What is closed and what is open
 
 Closed: the interface specification, the plan with floorplan, clocking, bump pattern and RTL
-freeze (`doc/plan.rst`), the review table, integration and verification notes, the RTL of both
-levels, the reference model and the twelve-run testbench (passing from random starts and at gate
-level), the release kit, constraints for both modes, both levels from synthesis to a routed GDS,
-the lane with its views for the top (LEF, Liberty per corner written one corner a session,
-netlist, GDS), our own checks (four-state reset, scan shift, SLVT share, cells, floorplan and
-frozen outline, withdrawn macro, and the scripts for flat timing across the levels and the IR drop
-sum per rail, each seen to fail on a bad input), `make signoff`, and coverage in CI.
+freeze (`doc/plan.rst`), the review table, integration and verification notes, the rebanking note
+(`doc/rebanking.rst`), the RTL of both levels, the reference model and the twelve-run testbench
+(passing from random starts and at gate level), the release kit, constraints for both modes, both
+levels from synthesis to a routed GDS, the lane with its views for the top, `make views` for the
+hand-off views of both levels (the lane's built and read back, the top's not yet built), our own
+checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn
+macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen
+to fail on a bad input), `make signoff`, and coverage in CI.
 
-Closed in record r19: the lane's sign-off (its slew pins, by the routed ECO now in its chain),
-the cap on the top's hold repair at the tree (the locked `cells` figure is the planned
-synthesized count, not a bound on added cells), the top's tree stage split by step, and
-{{CLOSED_TOP}}
+Closed in records r19 and r20: the lane's sign-off, the cap on the top's hold repair at the tree
+(the locked `cells` figure is the planned synthesized count, not a bound on added cells), the
+top's tree stage split by step with its unused port-register move removed, and the sliver vias
+of the top's grid (the V7.AUX.1 markers, gone in record r20), and the top's clock slew (48.7 ps at TT against 60 ps, record r20).
 
-Open: {{OPEN_TOP}}
+Open, all at the top (signoff/pending has a row for each):
+
+- Setup at the top, -29.1 ps at SS. The flow's own timing after the tree stage is worst at clock
+  gates' enables: the tree builder clocks the gates 300 ps ahead of the registers that drive them
+  (record r20). Three trials on the tree stage did not close it.
+- Hold at the top, -28.9 ps at FF into the lanes' fill inputs and -10.8 ps at SS. The ECO that
+  was to repair it and the slew pins stopped in its detailed route on pins without an access point
+  (DRT-1231) in records r18 and r20.
+- Port skew at the top, 80.3 ps at SS against 50 ps, from the same tree balance.
+- Signal slew at the top, 43 pins over 320 ps at SS.
+- Flat timing across the levels fails with the figures above; shift mode was not run on this
+  build.
+- The sign-off figures in `runs/signoff.csv` are those of record r17 and are to be recorded again
+  on the next whole run.
+- A clean `make signoff` on the current commit, the top's views, and the release.
+- Mutant survivors drawn with seed 2 (lane 7, top 0, 90 and 102) have not been studied. The
+  default draw passes at both levels.
 
 ## Building and testing
 
@@ -75,7 +97,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
 | `make eco-lane` | the hold and slew ECO on the routed lane, extraction and repair in two sessions, in the lane's chain to GDS |
-| `make eco-top` | the top's slew, setup and hold ECO on the extracted routed wires: extraction, repair and incremental route in sessions of their own, and a route of every signal net from the guides where the router stops on a pin without an access point |
+| `make eco-top` | the top's slew, setup and hold ECO on the extracted routed wires: extraction, then repair and route in a session of their own; where the router stops on a pin without an access point, that pin's net is routed again (up to three rounds), then every signal net from the guides |
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
 | `make views`, `make views-lane`, `make views-top` | the hand-off views of each level under `build/views/`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF and the SDC of each mode |
 | `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
