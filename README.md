@@ -76,8 +76,8 @@ Open, all at the top (signoff/pending has a row for each):
   (DRT-1231) in records r18 and r20.
 - Port skew at the top, 80.3 ps at SS against 50 ps, from the same tree balance.
 - Signal slew at the top, 43 pins over 320 ps at SS.
-- Flat timing across the levels fails with the figures above; shift mode was not run on this
-  build.
+- Flat timing across the levels fails in both modes, with hold -29.7 ps at the fast corner into
+  the lanes' fill input registers.
 - The sign-off figures in `runs/signoff.csv` are those of record r17 and are to be recorded again
   on the next whole run.
 - A clean `make signoff` on the current commit, the top's views, and the release.
