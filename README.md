@@ -62,11 +62,12 @@ macro, and the scripts for flat timing across the levels and the IR drop sum per
 to fail on a bad input), `make signoff`, and coverage in CI.
 
 Closed in records r19 and r20: the lane's sign-off, the cap on the top's hold repair at the tree
-(the locked `cells` figure is the planned synthesized count, not a bound on added cells), the
-top's tree stage split by step with its unused port-register move removed, and the sliver vias
-of the top's grid (the V7.AUX.1 markers, gone in record r20), and the top's clock slew (48.7 ps at TT against 60 ps, record r20).
+(the locked `cells` figure is the planned synthesized count, not a bound on added cells), the top's
+tree stage split by step with its unused port-register move removed, the sliver vias of the top's
+grid (the V7.AUX.1 markers, gone in record r20) and the top's clock slew (48.7 ps at TT against 60
+ps, record r20).
 
-Open, all at the top (signoff/pending has a row for each):
+Open (the first five items and the recorded figures have rows in signoff/pending):
 
 - Setup at the top, -29.1 ps at SS. The flow's own timing after the tree stage is worst at clock
   gates' enables: the tree builder clocks the gates 300 ps ahead of the registers that drive them
