@@ -35,9 +35,9 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 
 # Slew, setup and hold ECO on the routed database
 # Extraction, then repair with incremental routing, each in a session of its own. Where the router
-# stops on a pin without an access point (DRT-1231), the named pins' nets lose their wires and the
-# route runs again from the placed ECO database, up to three times, and then every signal net is
-# routed again from the guides.
+# stops on a pin without an access point (DRT-1231), every signal net is routed again from the
+# guides of the placed ECO database. Rerouting only the named pins' nets moved the stop to other
+# untouched pins after 52 minutes (record r20).
 $(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_reroute.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
@@ -46,17 +46,9 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	rm -f $(TOP)/7_eco_reroute*.log
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { \
 	  grep -q 'DRT-1231' $(TOP)/7_eco.log || { tail -20 $(TOP)/7_eco.log; exit 1; }; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not.*/\1/p' $(TOP)/7_eco.log); \
-	  for round in 1 2 3 all; do \
-	    echo "top_eco: DRT-1231 at $$pins, route round $$round"; \
-	    log=$(TOP)/7_eco_reroute_$$round.log; \
-	    if $(TOP_BACKEND_ENV) ECO_PINS="$$pins" ECO_ROUND=$$round $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_reroute.tcl > $$log 2>&1; then \
-	      break; \
-	    fi; \
-	    grep -q 'DRT-1231' $$log && [ $$round != all ] || { tail -20 $$log; exit 1; }; \
-	    pins="$$pins $$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not.*/\1/p' $$log)"; \
-	  done; }
-	grep -h '^top_eco' $(TOP)/7_eco.log $$(ls $(TOP)/7_eco_reroute*.log 2>/dev/null) || true
+	  echo "top_eco: DRT-1231, every signal net routed again from the guides"; \
+	  $(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_reroute.tcl > $(TOP)/7_eco_reroute.log 2>&1 || { tail -20 $(TOP)/7_eco_reroute.log; exit 1; }; }
+	grep -h '^top_eco' $(TOP)/7_eco.log $$(ls $(TOP)/7_eco_reroute.log 2>/dev/null) || true
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
