@@ -30,7 +30,8 @@ Runs
 ----
 
 The run is chosen with ``+test=NAME`` and, for the random runs, ``+seed=N``. The cycle counts and
-times are from the lane-level bench build of the last mutants run (Verilator 5.046, one thread).
+times are from the lane-level bench build of the default draw's last mutants run (Verilator 5.046,
+one thread), on the build machine.
 
 .. list-table::
    :header-rows: 1
@@ -46,74 +47,75 @@ times are from the lane-level bench build of the last mutants run (Verilator 5.0
        staging queues no longer hold the backlog of the first tile's fill (record r12). It prints
        the throughput figures.
      - 5,834
-     - 0.27
+     - 0.51
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
        the latency figure. Also rows that run past the end of short B fibers and end in the drain,
-       rows that must put ``te_last`` on their last match, and trains of rows on one lane (see
-       Timing checks).
-     - 14,584
-     - 0.22
+       rows that must put ``te_last`` on their last match, trains of rows on one lane, and one-beat
+       rows beside a busy lane (see Timing checks).
+     - 18,929
+     - 0.37
    * - ``backpressure``
      - five ``te_ready`` patterns (random, alternating, long holds, mostly low, bursts) with AXI
        stalls
      - 9,351
-     - 0.14
+     - 0.29
    * - ``limits``
      - rows that overrun the match FIFO while ``te_ready`` is low, on one lane and on four, a B
        fiber of one entry, coordinates 0 and 0xFFFE, pads and short last beats, single-lane masks,
        and a row that closes on a compare of four matches followed by rows without a match
      - 3,165
-     - 0.05
+     - 0.10
    * - ``contexts``
      - eleven tiles per pass with reused contexts, mask 0, tiles without rows and late packets,
        in three passes with and without stalls
      - 5,687
-     - 0.11
+     - 0.16
    * - ``axi``
      - fixed bases and lengths for single 128-beat bursts, 4 KB splits, misaligned bases and the
        top of the address space, error responses of every kind, then random tiles
      - 3,768
-     - 0.06
+     - 0.11
    * - ``core_reset``
      - 24 core resets during a fill, in mid-stream, after a few rows and with an address waiting
        for ``arready``
      - 5,548
-     - 0.12
+     - 0.20
    * - ``noc_reset``
      - 24 NoC resets at varying distances after a data beat, fills read again with their errors
        cleared, and a reset with two fills open
      - 10,757
-     - 0.20
+     - 0.34
    * - ``both_resets``
      - 16 overlapping core and NoC resets with the NoC reset starting before and after the core
        reset
      - 11,251
-     - 0.20
+     - 0.34
    * - ``long_rows``
      - rows of 32 and 64 beats. Rows of 32 beats must keep the port at 950 beats per 1,000 cycles
        or more.
      - 2,586
-     - 0.07
+     - 0.11
    * - ``random`` seed 1
      - 30,000 cycles of random tiles, ``te_ready`` patterns, AXI stalls, gaps at the fiber port,
        reserved beats and random core and NoC resets
      - 30,904
-     - 0.56
+     - 0.99
    * - ``random`` seed 2
      - the same with another seed
      - 31,091
-     - 0.67
+     - 0.97
 
-All twelve runs take about 2.7 s of simulation together, well inside the 40 s set in the design
-files.
+All twelve runs take about 4.5 s of simulation together, well inside the 40 s set in the design
+files. The rows beside a busy lane add 4,345 cycles to ``latency``. Every other run keeps its
+cycle count, so the rise from the 2.7 s measured earlier comes mostly from the load on the machine.
 
 Timing checks
 -------------
 
-Most checks accept any timing, because the interface leaves most timing open. Three checks in the
-``latency`` run hold the unit to exact cycles where the Latency section of the interface
-specification fixes them.
+Most checks accept any timing, because the interface leaves most timing open. Four checks in the
+``latency`` run hold the unit to exact cycles, or to a bound, where the Latency section and the
+round robin of the interface specification fix them.
 
 Each row sent into an idle unit must reach the port exactly ``11 + k`` cycles after its first beat,
 where ``k`` is the compare of its first match or of its close under the window rule. The model works
@@ -133,6 +135,16 @@ cycles after the first beat of ``{1, 101}``. One train starts with ``{1, 3, 5, 7
 whose last window holds four real entries that end its beat and no pad. It closes in compare 13,
 so ``{6}`` behind it must again reach the port 25 cycles after the first beat of the row ahead. The gap within a
 train runs from two to ten cycles.
+
+A row beside a busy lane is a one-beat row sent into its own empty lane right behind a row of 16
+beats for the other lane of a two-lane mask. The long rows hold the coordinates 600 to 727, above
+the end of the even B coordinates, so they drain one beat a compare and the busy lane always has
+beats waiting for the staging read. The short row's lane is empty and has its credits, so round
+robin lets at most one beat of the busy lane go ahead of its beat, and the short row must reach
+the port ``11 + k`` or ``11 + k + 1`` cycles after its beat. Every pair of neighbouring lanes in
+the round robin (0 and 1, 1 and 2, 2 and 3, 3 and 0) is run twice, once with each lane busy, with
+five or six timed rows each. In the unmodified design every one of these rows takes exactly
+``11 + k`` cycles.
 
 Mutants
 -------
@@ -164,12 +176,13 @@ last runs of the commands under Commands, with the bench as it stands.
    * - ``ssu_top``
      - control
      - 19 of 20
-     - 16 of 20, 1 proved equivalent
+     - 17 of 20, 1 proved equivalent
 
 Before the row-end and train checks of the ``latency`` and ``limits`` runs, the default draw stood
 at 16 of 20 in the lane's control draw, and at 27 of 30 and 16 of 20 at the top. The train behind
 ``{1, 3, 5, 7, 95, 97, 99, 100}`` was added later and lifted the top's ``--seed 2`` control draw
-from 15 to 16 of 20. These checks catch the following mutants, numbered as in the current draws.
+from 15 to 16 of 20, and the rows beside a busy lane lifted it to 17 of 20. These checks catch the
+following mutants, numbered as in the current draws.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +214,12 @@ from 15 to 16 of 20. These checks catch the following mutants, numbered as in th
      - 109, ``a_more`` stuck at 1 in ``view_a_first_pad`` of ``u_lane2``
      - ``latency`` trains, ``{1, 3, 5, 7, 95, 97, 99, 100}`` closes in compare 14 instead of 13, so
        the row behind it is one cycle late
+   * - ``ssu_top``, ``--seed 2``
+     - 90, bit 0 of ``grant`` stuck at 0 where ``last_grant`` is loaded in ``ssu_stage``
+     - ``latency`` rows beside a busy lane. ``last_grant`` then holds only lanes 0 and 2, so after
+       a grant to lane 1 or 3 the search starts at that lane again, and it keeps the staging read
+       while it has a beat and a credit. Behind a row of 16 beats for lane 1, the row ``{2, 3}``
+       for lane 2 takes 15 cycles instead of 12.
 
 No mutant of ``held_open`` survives in any of the four draws.
 
@@ -280,7 +299,11 @@ match the unmutated design cycle for cycle.
 Another draw
 ~~~~~~~~~~~~
 
-The draw with ``--seed 2`` leaves these survivors.
+The draw with ``--seed 2`` leaves these survivors. For lane mutant 7 and top mutants 0 and 102,
+the same outputs were logged in every ``clk`` and ``noc_clk`` cycle of the twelve runs of the
+current bench, with ``te_data`` folded to 64 bits, and the logs match the unmutated design cycle
+for cycle. Top mutant 90 was a survivor too, and the rows beside a busy lane now catch it (see the
+table above).
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +330,38 @@ The draw with ``--seed 2`` leaves these survivors.
    * - ``ssu_top``
      - 2, bit 1 of the start word cleared on the ``pick_next`` path of ``u_lane0``
      - Timing only. The row starts earlier in B, which costs compares but loses no match.
-   * - ``ssu_lane`` and ``ssu_top``
-     - lane 7, ``out_credit_q`` loses its reset, and top 0, 90 and 102 (a ``write_hit`` bit stuck
-       at 1, the stage's ``last_grant`` and ``beat_load`` in the trunk)
-     - Not studied in full.
+   * - ``ssu_lane``
+     - 7, ``ssu_lane_in.sv:84``, ``out_credit_q`` loses its reset
+     - Equivalent under ``ssu_top``. The lane's ``out_credit`` is ``credit_q`` of the top's
+       ``ssu_te_out``, which is cleared at every edge that samples ``core_rst_n`` low.
+       ``lane_rst_n`` is ``core_rst_n`` one edge later, so at every edge that samples
+       ``lane_rst_n`` low, ``out_credit`` was loaded at an edge that sampled ``core_rst_n`` low
+       and is 0. The register then loads 0 with or without its reset branch. A lane driven on its
+       own could differ, because ``out_credit`` high in the last cycle of its reset would leave
+       the gather with seven output credits instead of six, but the lane is only used under the
+       top.
+   * - ``ssu_top``
+     - 0, ``ssu_compact.sv:103``, bit 3 of ``write_hit`` stuck at 1 in ``u_lane0``
+     - Equivalent. Place 3 of the match vector is then written in every cycle with
+       ``match_valid``, at the FIFO place that its rank gives, and the write count is unchanged.
+       A newest match that is held back lands on the place that the held entry takes later. A
+       place without a match lands right after the places of the held entry and the cycle's
+       matches, or on the cycle's empty entry if it writes one. The stop rule (``room``) lets a
+       compare or a drain close start only while the FIFO, the held entry and a whole window fit
+       in 16 entries, so the FIFO holds at most 12 entries in a cycle with ``match_valid`` and the
+       four places after the write pointer are free. A free place is written again before the
+       count reaches it. On an empty entry the extra write ORs an index, an A value and a B scale
+       into it but leaves its empty, last and context bits as they were. The gather reads no dense
+       row for an empty entry and sends its data as zero, so the transfer does not change.
+   * - ``ssu_top``
+     - 102, ``ssu_trunk.sv:110``, ``commit`` stuck at 1 in ``beat_load``
+     - Equivalent. ``beat_load`` is the clock enable of the trunk's beat register, which then
+       also loads the staged side bits and data in cycles without a beat. ``beat_valid`` has its
+       own logic and stays 0 in those cycles. In the lane, the B-store write, the beat FIFO push
+       and the start request of an arriving beat are qualified by ``beat_valid_q``, and the small
+       fields of the arriving beat go only to FIFO places past the count, which are not valid.
+       What is left is the address of a B-store read whose word is not used, as for lane mutant
+       109 above. The extra loads cost power and nothing else.
 
 Coverage
 --------
@@ -342,35 +393,43 @@ the fall of ``core_hold``, and no run times a reset that closely.
 Commands
 --------
 
-These commands run the mutants check with both draws and the coverage check at each level. The
-times are wall-clock times on the build machine with four jobs, while routing runs beside them.
+These commands run the bench alone (as the CI does), the mutants check with both draws and the
+coverage check at each level. The times are wall-clock times on the build machine with two
+jobs, while other work of the project ran beside them. The earlier runs with four jobs took about
+half as long.
 
 .. code-block:: sh
 
-   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 4 --out build/verif/mut_lane
-   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/verif/mut_lane_s2
-   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 4 --out build/verif/mut_top
-   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 4 --seed 2 --out build/verif/mut_top_s2
-   signoff run signoff/ssu_lane.toml --only coverage -j 4 --out build/verif/cov_lane
-   signoff run signoff/ssu_top.toml --only coverage -j 4 --out build/verif/cov_top
+   signoff run signoff/ssu_lane.toml --only lock,design,bench -j 2 --out build/verif/bench_lane
+   signoff run signoff/ssu_top.toml --only lock,design,bench -j 2 --out build/verif/bench_top
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 2 --out build/verif/mut_lane
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 2 --seed 2 --out build/verif/mut_lane_s2
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 2 --out build/verif/mut_top
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 2 --seed 2 --out build/verif/mut_top_s2
+   signoff run signoff/ssu_lane.toml --only coverage -j 2 --out build/verif/cov_lane
+   signoff run signoff/ssu_top.toml --only coverage -j 2 --out build/verif/cov_top
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - time
+   * - lane bench
+     - 1 min 4 s
+   * - top bench
+     - 55 s
    * - lane coverage
-     - 30 to 41 s
+     - 1 min 10 s
    * - top coverage
-     - 29 to 43 s
+     - 1 min 36 s
    * - lane bench and mutants, default draw
-     - 1 min 31 s to 1 min 43 s
+     - 3 min 26 s
    * - lane bench and mutants, ``--seed 2``
-     - 1 min 51 s to 1 min 57 s
+     - 4 min 1 s (twice)
    * - top bench and mutants, default draw
-     - 3 min 6 s to 3 min 28 s
+     - 5 min 48 s
    * - top bench and mutants, ``--seed 2``
-     - 4 min 28 s to 5 min 51 s
+     - 10 min 2 s and 10 min 27 s
 
 Gaps
 ----
@@ -380,7 +439,13 @@ Gaps
   for their cycle.
 * The bench does not check that a match goes out early only when its lane would otherwise idle,
   except for the directed rows in ``latency``.
-* Four survivors of the draw with ``--seed 2`` have not been studied in full (see Another draw).
+* The round robin of the staging read is timed only with two lanes in the mask. With three or four
+  lanes holding beats, its fairness shows only in the throughput windows. Before the rows beside a
+  busy lane were added, top mutant 90 of the ``--seed 2`` draw moved transfers in nine of the
+  twelve runs, by up to 76 cycles in ``workload``, and failed none of them.
+* Lane mutant 7 of the ``--seed 2`` draw is equivalent only with the top around the lane. The
+  lane has no rule of its own that ``out_credit`` is low during a reset, so a lane used under
+  another top would need that rule, or the reset branch that the mutant removes.
 * The ``pick_next`` path of the intersector is taken only about 35 times over all twelve runs,
   because it is needed only when a B-store write has just held up the running row. The mutants
   seen on it so far change timing only.

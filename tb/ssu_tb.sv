@@ -1555,6 +1555,61 @@ module ssu_tb;
       end
     end
 
+    // Rows beside a busy lane. Two neighbouring lanes share the mask, and one of them gets rows of
+    // 16 beats that lie above the end of B, so they drain one beat a compare and keep beats of
+    // that lane waiting for the staging read. The other lane gets one-beat rows, each sent right
+    // behind a long row into its empty lane. Round robin lets at most one beat of the busy lane
+    // go ahead of such a row, so it must reach the engine within one cycle of its idle latency.
+    for (int pass = 0; pass < 8; pass++) begin
+      int         even[$];
+      int         above[$];
+      int         first_lane;
+      int         second_lane;
+      bit         busy_second;
+      fiber_item  items[$];
+
+      first_lane = pass % 4 == 3 ? 0 : pass % 4;
+      second_lane = pass % 4 == 3 ? 3 : pass % 4 + 1;
+      busy_second = pass >= 4;
+      plan = new_plan(40'h00_0210_0000 + 40'(pass * 'h2000), 4'(1 << first_lane) | 4'(1 << second_lane), 1'(pass % 2));
+      for (int i = 0; i < 256; i++) even.push_back(2 * i);
+      for (int i = 0; i < 128; i++) above.push_back(600 + i);
+      listed_b(plan, even);
+
+      // first row of each lane waits for the fill
+      plan.rows.push_back(listed_row('{2, 3}));
+      plan.rows.push_back(listed_row('{2, 3}));
+      for (int n = 0; n < 6; n++) begin
+        entry_queue_t short_row;
+        short_row = n % 2 == 0 ? listed_row('{2, 3}) : listed_row('{6});
+        plan.rows.push_back(busy_second ? short_row : listed_row(above));
+        plan.rows.push_back(busy_second ? listed_row(above) : short_row);
+      end
+      queue_packet(plan);
+      queue_b(plan);
+      items.push_back(queue_row(plan, 0));
+      items.push_back(queue_row(plan, 1));
+      wait_row(items[1]);
+      wait_row(items[0]);
+      wait_cycles(40);
+      for (int r = 2; r < plan.rows.size(); r++) items.push_back(queue_row(plan, r));
+      wait_idle();
+
+      for (int r = 3; r < items.size(); r++) begin
+        ssu_row row;
+        if (items[r - 1].beats.size() == 1 || items[r].beats.size() != 1) continue;
+        row = items[r].row;
+        measured = row.first_transfer_cycle - row.port_cycle;
+        $display("busy lane %0d: row %0d on lane %0d behind a row of %0d beats: %0d cycles, model %0d",
+                 busy_second ? second_lane : first_lane, row.number, row.lane, items[r - 1].beats.size(), measured,
+                 row.idle_latency());
+        if (measured < row.idle_latency() || measured > row.idle_latency() + 1) begin
+          fail($sformatf("lane %0d row %0d: latency %0d cycles beside a busy lane, the model gives %0d and round robin one more",
+                         row.lane, row.number, measured, row.idle_latency()));
+        end
+      end
+    end
+
     // The bound of 12 cycles covers rows whose first event lies in their first compare, so the
     // figure is taken over those. Later compares are timed against the model above.
     $display("largest latency over every timed row: %0d cycles", worst_any);
