@@ -79,7 +79,8 @@ report_slack "after electrical repair"
 # Most hold misses come in through a single buffer: each fiber and AXI4 input reaches its registers
 # (eight FIFO entries for every read data bit) through its port buffer. A delay cell in the buffer's
 # place fixes them all without adding a cell, as long as setup keeps its margin at the slow corner.
-# The delay cells are barred from synthesis and placement (*xp*) and are freed for hold alone.
+# The delay cells are barred from synthesis and placement (*xp*) and are freed for hold alone,
+# since repair_design takes them for wire buffers otherwise (record r21).
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set delay_steps {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set swapped 0
@@ -105,6 +106,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 puts "top_cts: $swapped buffer steps towards delay cells for hold"
 report_slack "after the delay cells"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # Setup, then hold
 # Clones of the output-queue gates landed far from their enable logic, as at placement.
@@ -119,12 +121,14 @@ report_slack "after setup repair"
 unset_case_analysis [get_ports scan_en]
 set lanes [get_cells -filter "ref_name == ssu_lane" *]
 set_timing_derate -cell_delay -early 0.90 $lanes
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "top_cts: hold repair stopped at its buffer cap"
 }
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_timing_derate -cell_delay -early 0.95 $lanes
 set cells_hold [count_cells $block]
 report_slack "after hold repair"

@@ -113,6 +113,167 @@ foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
 # are balanced.
 size_clock_drivers $clock_slew_limit
 
+# Gated groups on the register mean
+# The builder balances each clock gate's subtree against the free registers only roughly. After
+# routing, the registers of one gate arrived within 10 ps of each other, but the groups spread from
+# 70 ps before the register mean (the output-queue gates and their clones) to 80 ps after it (the
+# trunk's B-word gates behind the builder's delay buffers), and the same offsets were already seen
+# here on placement wires (record r21). So each gate is hung again: from the tree net nearest below
+# the arrival that puts its registers on the mean, with a chain of small buffers for the rest.
+proc gate_registers {gate} {
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers [$inst getName]/CLK
+      }
+    }
+  }
+  return $registers
+}
+
+proc group_mean {registers corner} {
+  set step [expr {max(1, [llength $registers] / 8)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    set sum [expr {$sum + [clock_arrival [lindex $registers $index] $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# A gate's chain runs from its source net to its CLK pin, one buffer every 2 um towards the gate.
+proc hang_gate {gate source count} {
+  global block
+  set suffix [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  foreach name [lmap inst [$block getInsts] {expr {[string match clkbuf_balance_${suffix}_* [$inst getName]] ? [$inst getName] : [continue]}}] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach name [lmap net [$block getNets] {expr {[string match clknet_balance_${suffix}_* [$net getName]] ? [$net getName] : [continue]}}] {
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  lassign [$gate getLocation] x y
+  set previous $source
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [new_clock_buffer BUFx2_ASAP7_75t_L clkbuf_balance_${suffix}_$index \
+      [expr {$x / double([$block getDbUnitsPerMicron]) - 2.0 * ($count - $index)}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    [$buffer findITerm A] connect $previous
+    set previous [new_clock_net clknet_balance_${suffix}_$index]
+    [$buffer findITerm Y] connect $previous
+  }
+  $clock_pin connect $previous
+}
+
+# Buffers left without loads once their gates hang elsewhere
+proc remove_idle_clock_buffers {} {
+  global block
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [[$inst findITerm CLK] getNet]] eq "clk"} {
+    lappend gates [list $inst [gate_registers $inst]]
+  }
+}
+
+# An early gate gets buffers in front of its CLK pin. A late gate is moved ahead of the builder's
+# delay buffers in front of it, one at a time while that brings it nearer and the new net's
+# driver stands within 60 um. Gates hung on nets higher in the tree made them too slow, and the
+# slew repair then split them up to the port, which moved the register mean by 170 ps in a trial
+# (record r21).
+set balance_tolerance 10.0
+set buffer_step 15.0
+set chain_length [dict create]
+estimate_parasitics -placement
+for {set pass 0} {$pass < 6} {incr pass} {
+  set target [mean_clock_arrival clk slow]
+  set moved 0
+  set worst 0.0
+  foreach entry $gates {
+    lassign $entry gate registers
+    set name [$gate getName]
+    set offset [expr {$target - [group_mean $registers slow]}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) <= $balance_tolerance} {
+      continue
+    }
+    set length [expr {[dict exists $chain_length $name] ? [dict get $chain_length $name] : 0}]
+    set source [[$gate findITerm CLK] getNet]
+    for {set index 0} {$index < $length} {incr index} {
+      set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$offset > 0 || $length > 0} {
+      set count [expr {max(0, $length + round($offset / $buffer_step))}]
+      if {$count == $length} {
+        set count [expr {$length + ($offset > 0 ? 1 : -1)}]
+      }
+      hang_gate $gate $source $count
+      dict set chain_length $name $count
+      incr moved
+      continue
+    }
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver eq "NULL" || [distance [$parent_driver getInst] $gate] > [um 60]} {
+      continue
+    }
+    set step [expr {[clock_arrival [[$driver getInst] getName]/Y slow] - [clock_arrival [[$driver getInst] getName]/A slow]}]
+    if {$step > -$offset + $balance_tolerance} {
+      continue
+    }
+    hang_gate $gate $parent 0
+    incr moved
+  }
+  set removed [remove_idle_clock_buffers]
+  estimate_parasitics -placement
+  puts [format "top_cts: gate balance pass %d, worst group %.1f ps from the register mean of %.1f ps, %d gates hung again, %d idle buffers removed" \
+    $pass $worst $target $moved $removed]
+  if {!$moved} {
+    break
+  }
+}
+# The chains drive one gate each and need no slew repair. Run again here, the slew repair went on
+# splitting nets that were still over its limit, up to the port's own net (record r21).
+foreach corner {slow fast} {
+  set register_mean($corner) [mean_clock_arrival clk $corner]
+}
+
 # Port registers
 # Sign-off holds every register on a port path to 50 ps of its clock's mean arrival at each corner.
 # Moving the registers far from the mean onto leaves of their own brought the slow corner's spread

@@ -14,7 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(KIT_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.3
@@ -62,7 +61,8 @@ foreach port [$block getBTerms] {
 }
 
 # The slew margin covers the difference between this extraction and sign-off's, which found 37
-# pins over the limit that repair at global route had passed (record r17).
+# pins over the limit that repair at global route had passed (record r17). The delay cells stay
+# barred here and are freed for hold repair alone (record r21).
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_pin_swap
 report_slack "after slew and setup repair"
@@ -72,12 +72,14 @@ report_slack "after slew and setup repair"
 unset_case_analysis [get_ports scan_en]
 set lanes [get_cells -filter "ref_name == ssu_lane" *]
 set_timing_derate -cell_delay -early 0.90 $lanes
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 3 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "top_eco: hold repair stopped at its buffer cap"
 }
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_timing_derate -cell_delay -early 0.95 $lanes
 set_case_analysis 0 [get_ports scan_en]
 report_slack "after hold repair, new nets estimated"

@@ -53,8 +53,10 @@ report_checks -path_delay min -group_path_count 2 -endpoint_path_count 1 -digits
 # Repair on the global route's parasitics
 # Long nets read slower here than at placement, so slew, setup and then hold are repaired once
 # more, and the changed nets are routed again before the detailed router starts.
+# The delay cells are freed for hold repair alone. Left free here, they served repair_design as
+# wire buffers, and an HB1xp67 pair on an output-queue net gave 435 ps of slew and, once that
+# net was routed again, a setup miss of 349 ps (record r21).
 set_dont_use $::env(TOP_DONT_USE)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_design -slew_margin 10 -cap_margin 10
 
 # The tree builder's copies of the output-queue gates stand far from the scan_en buffer that
@@ -68,12 +70,14 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning
 # The lanes' arcs are 5% early for hold repair, as in the tree stage.
 set lanes [get_cells -filter "ref_name == ssu_lane" *]
 set_timing_derate -cell_delay -early 0.90 $lanes
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
   puts "top_route: hold repair stopped at its buffer cap"
 }
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set_timing_derate -cell_delay -early 0.95 $lanes
 global_route -start_incremental
 detailed_placement
