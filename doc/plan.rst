@@ -532,12 +532,19 @@ leaves of at most 30 registers within 40 um. Sign-off holds every clock pin to 6
 the typical corner, and we build for 55 ps at the slow corner on placement wires, so a clock net
 over that gets its driver one size up, and a buffer's net longer than 80 um (or whose driver is
 already the largest) is split in two. The register files then hang on the tree net whose arrival
-is nearest the register mean. Sign-off also holds the registers on port paths to 50 ps of their
-mean arrival. Moving the registers far from the mean onto leaves of their own narrowed that
-spread but cost 63 ps of setup on the output gates' enables (record r19), so they stay on the
-builder's leaves and the stage reports their spread. The lanes' clock pins get a branch of their own
-from the port, balanced against the lanes' insertion, and the scan chains are stitched again in
-tree order. Timing repair comes last.
+is nearest the register mean.
+
+Sign-off also holds the registers on port paths to 50 ps of their mean arrival. The builder
+balances each clock gate's subtree against the registers without a gate only roughly, and the
+registers of one gate arrive within 10 ps of each other while the gates' groups spread from
+70 ps before the mean to 80 ps after it (record r21). So every gate is then moved onto the mean.
+A gate whose registers come early gets a chain of small buffers (about 15 ps each at the slow
+corner) at its clock pin, and a gate whose registers come late is moved ahead of the builder's
+delay buffers in front of it. Moving single registers far from the mean onto leaves of their own
+cost 63 ps of setup on the output gates' enables instead (record r19). The lanes' clock pins get a
+branch of their own from the port, balanced against the lanes' insertion, and the scan chains are
+stitched again in tree order. Timing repair comes last. The delay cells (HB1xp67 to HB4xp67) serve
+hold repair alone, since repair_design takes them for wire buffers otherwise (record r21).
 
 The locked ``cells`` figure of each level is its planned synthesized count. Sign-off holds the
 synthesized logic to 1.5 times it, and the size target counts cells as placed, before clock trees

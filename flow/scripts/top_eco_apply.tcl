@@ -84,6 +84,12 @@ set_timing_derate -cell_delay -early 0.95 $lanes
 set_case_analysis 0 [get_ports scan_en]
 report_slack "after hold repair, new nets estimated"
 
+# Delay cells that hold repair put on loaded nets broke the slew and capacitance limits (hold13819
+# drove 31 fF at 711 ps in record r21), so electrical repair runs once more, with the delay cells
+# barred again.
+repair_design -slew_margin 10 -cap_margin 5
+report_slack "after the last electrical repair"
+
 # Resized cells are freed for legalization, since a locked cell that grew overlapped its
 # neighbour (DPL-0033, record r18).
 foreach inst $locked {
