@@ -34,21 +34,15 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
 # Slew, setup and hold ECO on the routed database
-# Extraction, then repair with incremental routing, each in a session of its own. Where the router
-# stops on a pin without an access point (DRT-1231), every signal net is routed again from the
-# guides of the placed ECO database. Rerouting only the named pins' nets moved the stop to other
-# untouched pins after 52 minutes (record r20).
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_reroute.tcl FORCE
+# Extraction, repair and the detailed route, each in a session of its own
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_route.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
-	rm -f $(TOP)/7_eco_reroute*.log
-	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { \
-	  grep -q 'DRT-1231' $(TOP)/7_eco.log || { tail -20 $(TOP)/7_eco.log; exit 1; }; \
-	  echo "top_eco: DRT-1231, every signal net routed again from the guides"; \
-	  $(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_reroute.tcl > $(TOP)/7_eco_reroute.log 2>&1 || { tail -20 $(TOP)/7_eco_reroute.log; exit 1; }; }
-	grep -h '^top_eco' $(TOP)/7_eco.log $$(ls $(TOP)/7_eco_reroute.log 2>/dev/null) || true
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { tail -20 $(TOP)/7_eco.log; exit 1; }
+	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { tail -20 $(TOP)/7_eco_route.log; exit 1; }
+	grep -h '^top_eco' $(TOP)/7_eco.log $(TOP)/7_eco_route.log
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)

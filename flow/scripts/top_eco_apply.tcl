@@ -146,21 +146,3 @@ puts "top_eco: $added cells added, $changed resized or moved, $rewired nets rewi
 global_route -end_incremental -allow_congestion
 global_connect
 write_db $top_dir/7_eco_placed.odb
-
-# Detailed route
-# Should the router stop on a pin, top_eco_reroute.tcl routes again from this database.
-set start [clock seconds]
-detailed_route -output_drc $top_dir/7_eco_drc.rpt -verbose 1
-set markers 0
-if {[file exists $top_dir/7_eco_drc.rpt]} {
-  set report [open $top_dir/7_eco_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type*" $line]} {
-      incr markers
-    }
-  }
-  close $report
-}
-puts [format "top_eco: detailed route, %d DRC markers, %d s" $markers [expr {[clock seconds] - $start}]]
-
-write_db $top_dir/7_eco.odb

@@ -1,5 +1,7 @@
-# Top ECO, third session: routing again after the router stopped on a pin (DRT-1231)
-# Every signal net loses its wires and is routed again from the guides.
+# Top ECO, third session: detailed route from the guides
+# Every signal net loses its wires and is routed again. A detailed route in a new session works on
+# the whole die anyway, and kept to the changed nets it stopped on pins without an access point
+# that the ECO had not touched (DRT-1231, records r18 and r20).
 set top_dir $::env(TOP_DIR)
 read_db $top_dir/7_eco_placed.odb
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
