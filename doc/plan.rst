@@ -537,10 +537,10 @@ is nearest the register mean.
 Sign-off also holds the registers on port paths to 50 ps of their mean arrival. The builder
 balances each clock gate's subtree against the registers without a gate only roughly, and the
 registers of one gate arrive within 10 ps of each other while the gates' groups spread from
-70 ps before the mean to 80 ps after it (record r21). So every gate is then moved onto the mean.
-A gate whose registers come early gets a chain of small buffers (about 15 ps each at the slow
-corner) at its clock pin, and a gate whose registers come late is moved ahead of the builder's
-delay buffers in front of it. Moving single registers far from the mean onto leaves of their own
+70 ps before the mean to 80 ps after it (record r21). So every gate is then moved onto the mean,
+and so is every leaf buffer that drives registers without a gate. A group that comes early gets a
+chain of small buffers (about 15 ps each at the slow corner) at its gate's or leaf's clock pin,
+and a group that comes late is moved ahead of the builder's delay buffers in front of it. Moving single registers far from the mean onto leaves of their own
 cost 63 ps of setup on the output gates' enables instead (record r19). The lanes' clock pins get a
 branch of their own from the port, balanced against the lanes' insertion, and the scan chains are
 stitched again in tree order. Timing repair comes last. The delay cells (HB1xp67 to HB4xp67) serve

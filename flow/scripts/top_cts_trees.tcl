@@ -114,15 +114,21 @@ foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
 size_clock_drivers $clock_slew_limit
 
 # Gated groups on the register mean
-# The builder balances each clock gate's subtree against the free registers only roughly. After
-# routing, the registers of one gate arrived within 10 ps of each other, but the groups spread from
-# 70 ps before the register mean (the output-queue gates and their clones) to 80 ps after it (the
-# trunk's B-word gates behind the builder's delay buffers), and the same offsets were already seen
-# here on placement wires (record r21). So each gate is hung again: from the tree net nearest below
-# the arrival that puts its registers on the mean, with a chain of small buffers for the rest.
+# The builder balances each clock gate's subtree against the registers without a gate only
+# roughly. After routing, the registers of one gate arrived within 10 ps of each other, but the
+# groups spread from 70 ps before the register mean (the output-queue gates and their clones) to
+# 80 ps after it (the trunk's B-word gates behind the builder's delay buffers), and placement wires
+# showed the same offsets (record r21). So every group is moved onto the register mean, and the
+# registers without a gate count in groups by leaf buffer.
+
+# Clock input and output pins of a gate or buffer
+proc clock_pins {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? {CLK GCLK} : {A Y}}]
+}
+
 proc gate_registers {gate} {
   set registers {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
+  set pending [list [[$gate findITerm [lindex [clock_pins $gate] 1]] getNet]]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -153,28 +159,37 @@ proc group_mean {registers corner} {
   return [expr {$sum / $count}]
 }
 
-# A gate's chain runs from its source net to its CLK pin, one buffer every 2 um towards the gate.
+# A gate's chain runs from its source net to its clock pin, one buffer every 2 um towards the gate.
+# The chain's cells are kept by gate, since names of one gate's chain can start with another's.
+set chain_cells [dict create]
 proc hang_gate {gate source count} {
-  global block
-  set suffix [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  foreach name [lmap inst [$block getInsts] {expr {[string match clkbuf_balance_${suffix}_* [$inst getName]] ? [$inst getName] : [continue]}}] {
-    odb::dbInst_destroy [$block findInst $name]
+  global block chain_cells
+  set name [$gate getName]
+  if {[dict exists $chain_cells $name]} {
+    foreach inst_name [dict get $chain_cells $name] {
+      set inst [$block findInst $inst_name]
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
   }
-  foreach name [lmap net [$block getNets] {expr {[string match clknet_balance_${suffix}_* [$net getName]] ? [$net getName] : [continue]}}] {
-    odb::dbNet_destroy [$block findNet $name]
-  }
-  set clock_pin [$gate findITerm CLK]
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set clock_pin [$gate findITerm [lindex [clock_pins $gate] 0]]
   $clock_pin disconnect
   lassign [$gate getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
   set previous $source
+  set cells {}
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [new_clock_buffer BUFx2_ASAP7_75t_L clkbuf_balance_${suffix}_$index \
-      [expr {$x / double([$block getDbUnitsPerMicron]) - 2.0 * ($count - $index)}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    set buffer [new_clock_buffer BUFx2_ASAP7_75t_L clkbuf_balance_${suffix}_step$index \
+      [expr {$x / double($dbu) - 2.0 * ($count - $index)}] [expr {$y / double($dbu)}]]
     [$buffer findITerm A] connect $previous
-    set previous [new_clock_net clknet_balance_${suffix}_$index]
+    set previous [new_clock_net clknet_balance_${suffix}_step$index]
     [$buffer findITerm Y] connect $previous
+    lappend cells [$buffer getName]
   }
   $clock_pin connect $previous
+  dict set chain_cells $name $cells
 }
 
 # Buffers left without loads once their gates hang elsewhere
@@ -201,9 +216,20 @@ proc remove_idle_clock_buffers {} {
   return $removed
 }
 
+# The registers without a gate come in groups too, one for each leaf buffer that drives
+# registers alone, and their chains go in front of the leaf.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [clock_source [[$inst findITerm CLK] getNet]] eq "clk"} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && [clock_source [[$inst findITerm CLK] getNet]] eq "clk"} {
+    lappend gates [list $inst [gate_registers $inst]]
+    continue
+  }
+  if {![string match BUF* $master] || [set output [[$inst findITerm Y] getNet]] eq "NULL" || [tree_root $output] ne $clock_port_net} {
+    continue
+  }
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[[$iterm getInst] getMaster] getName]}}]
+  if {[llength $loads] && [llength [lsearch -all -inline -regexp $loads {^(SDF|DFF)}]] == [llength $loads]} {
     lappend gates [list $inst [gate_registers $inst]]
   }
 }
@@ -230,7 +256,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       continue
     }
     set length [expr {[dict exists $chain_length $name] ? [dict get $chain_length $name] : 0}]
-    set source [[$gate findITerm CLK] getNet]
+    set source [[$gate findITerm [lindex [clock_pins $gate] 0]] getNet]
     for {set index 0} {$index < $length} {incr index} {
       set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
     }
