@@ -38,6 +38,11 @@ r20     ssu_lane    sign-off         +19.5       0            +4.7 FF   0       
 r20     ssu_top     global route     -29.6       -442.5       -13.3 FF  0            \-        497.2 x 249.5             25,666 / 32,201
 r20     ssu_top     global route *5  -44.4       -290.2       -5.0 FF   0            \-        497.2 x 249.5             25,666 / \-
 r20     ssu_top     sign-off *6      -29.1       -56.1        -28.9 FF  0            0         497.2 x 249.5             25,666 / 32,201
+r21     ssu_top     sign-off *7      -279.3      -536.5       -24.2 FF  0            0         497.2 x 249.5             25,666 / 32,617
+r21     ssu_top     tree stage *8    -22.2       -22.2        -10.3 FF  \-           \-        497.2 x 249.5             25,666 / 31,726
+r21     ssu_top     global route *8  -12.7       -22.7        -2.2 FF   0            \-        497.2 x 249.5             25,666 / \-
+r21     ssu_top     tree stage *9    -57.7       -57.7        +3.6 FF   \-           \-        497.2 x 249.5             25,666 / 31,943
+r21     ssu_top     global route *9  -33.2       -84.9        -1.2 FF   0            \-        497.2 x 249.5             25,666 / \-
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -47,7 +52,8 @@ first ``make signoff`` from a clean checkout to a verdict, record r17 the first 
 ``SIGNOFF OPEN`` at both levels, record r18 the ECO stages in two sessions and a top rebuild
 whose detailed router ran out of memory, record r19 the lane's sign-off with its ECO in the chain
 and the top with its new tree stage, record r20 the rebuild on 12 routing threads, the stopped ECO
-route and the clock-gate trials.
+route and the clock-gate trials, record r21 the ECO routed from its guides, its sign-off, and the
+top rebuilt with its clock gates' groups on the register mean.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -58,3 +64,11 @@ route and the clock-gate trials.
 \*5 with clock gate copies hung for their registers, a trial on the tree stage (record r20).
 
 \*6 the routed top before its ECO, whose detailed route stopped on DRT-1231 (record r20).
+
+\*7 the routed ECO of the build of record r20, routed from the guides (record r21).
+
+\*8 the top rebuilt from its tree stage with the clock gates' groups on the register mean
+(commit 1c73dcb, record r21).
+
+\*9 a trial with the registers without a gate balanced by leaf buffer as well (commit 0be92a1),
+up to global route on 6 threads (record r21).

@@ -1,0 +1,142 @@
+The ECO routed from its guides, the delay cells and the gate groups
+===================================================================
+
+This record continues the working build of record r20. It routes that build's ECO from the
+guides, signs the result off, finds two causes of the top's misses in that run, and rebuilds the
+top from its tree stage with both fixes. The lane is unchanged (record r20, signed off on
+861e75c). Every OpenROAD stage ran on 6 threads and the top's routing sessions on 12.
+
+The ECO routed from the guides
+------------------------------
+
+The ECO of record r20 had stopped on a pin without an access point (DRT-1231) at a scan enable
+pin that it had not touched. Its placed database (``7_eco_placed.odb``, repair as in record r20)
+was routed again with every signal net's wires removed, which is the last step of the fallback of
+commit 861e75c::
+
+    top_eco: round all, wires of 33082 nets removed
+    [INFO DRT-0199]   Number of violations = 0.
+    top_eco: detailed route in round all, 0 DRC markers, 3590 s
+
+The route from the guides took 60 minutes on 12 threads, as long as the first route. The rounds
+that reroute only the named pins' nets are gone from the flow (commit 924f0b0), and since commit
+5325234 the ECO's detailed route always runs from the guides in a session of its own, because a
+detailed route in a new session works on the whole die anyway (record r20).
+
+Sign-off of the routed ECO
+--------------------------
+
+``signoff run signoff/ssu_top.toml -j 5 --record`` on this database (and the lane's run of record
+r20 under ``build/signoff/ssu_lane``) gave::
+
+    SIGNOFF FAIL ssu_top (not signed off): 26 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The record check failed only because the pending row for the old figures had nothing left to
+cover: the run wrote its 18 figures to ``runs/signoff.csv``, and the row is removed. Levels
+passed now that the lane's run lies in the same build folder. DRC passed with no judged marker on
+250 of the 1,250 windows, and LVS, routing and grid passed.
+
+=============================  =========================  =========================
+top sign-off                   record r20, before ECO     record r21, routed ECO
+=============================  =========================  =========================
+setup SS                       -29.1 ps                   -279.3 ps (2 endpoints)
+hold SS / TT / FF              -10.8 / -12.9 / -28.9 ps   -10.0 / -12.7 / -24.2 ps
+hold endpoints FF              179                        21
+port skew SS / TT / FF         80.3 / 70.9 / 64.3 ps      81.1 / 71.7 / 65.1 ps
+clock slew TT                  48.7 ps                    46.9 ps
+pins over the slew limit SS    43                         65
+pins over the capacitance      0                          14
+IR drop VDD / VSS              1.205 / 1.056%             1.371 / 1.226%
+power                          51.4 mW (lanes not read)   213.9 mW
+=============================  =========================  =========================
+
+The ECO's hold repair brought the fast corner from 179 failing endpoints to 21, but setup fell
+to -279 ps on two endpoints and the slew and capacitance misses grew. The IR drop now counts the
+lanes' power, which the run of record r20 could not read, and stays under the top's share of
+1.4%.
+
+Delay cells as wire buffers
+---------------------------
+
+The worst setup path runs from ``u_lane0/out_valid`` to ``u_te_out.g_lane[0].transfer_q[115]``
+through two HB1xp67 cells that electrical repair had put on the net as wire buffers::
+
+     1   18.3  434.6  216.0 1422.8 ^ wire13746/Y (HB1xp67_ASAP7_75t_R)
+     1   16.8  399.7  287.3 1710.0 ^ wire13745/Y (HB1xp67_ASAP7_75t_R)
+                            -349.2   slack (VIOLATED)
+
+That is the flow's own report on the final database, and the same pin was the worst slew of the
+sign-off of record r20 (399.9 ps). The delay cells are barred everywhere but were freed before
+``repair_design`` at global route and stayed free for the tree stage's last electrical repair and
+for the whole ECO. Routed again from the guides, the weak cells' nets grew and the path lost
+another 320 ps. Hold repair also put a delay cell on a loaded net, the enable of a copy of an
+output gate (``hold13819``, 31 fF against 23, 711 ps of slew).
+
+The delay cells are now freed for hold repair alone at every stage and barred again right after
+it (commit 1c73dcb), and the ECO runs electrical repair once more after its hold repair (commit
+e00ae90).
+
+The gate groups
+---------------
+
+The port skew fails at 325 of 1,183 port registers. We read the clock arrival of every register
+of ``clk`` from the sign-off's slow-corner parasitics (``parasitics/SS.spef`` of the run of record
+r20) and grouped the registers by their clock gate. The registers of one gate arrive within 10 ps
+of each other, but the groups spread from 71 ps before the mean to 75 ps after it. Of the 325
+misses, 320 are the two halves of the four output gates: the tree builder copies each output gate
+(``clone_1_...``) and hangs one half about 70 ps earlier than the other. The same groups sit at
+the same offsets on the tree stage's placement wires, within about 10 ps:
+
+==============================================  ==========  =========  ==========
+group (registers)                               tree stage  routed     registers
+==============================================  ==========  =========  ==========
+u_te_out.g_lane[3].u_output_gate                -72 ps      -71 ps     80
+clone_1_u_te_out.g_lane[1].u_output_gate        -71 ps      -69 ps     80
+u_fill.u_beat_gate                              -59 ps      -51 ps     258
+u_te_out.g_lane[3].g_entry[4].u_gate            -48 ps      -49 ps     162
+u_fill.u_bus_gate                               -41 ps      -51 ps     137
+registers without a gate                        -15 ps      +7 ps      478
+u_trunk.u_beat_gate                             -6 ps       -6 ps      265
+u_trunk.g_context[0].g_word[12].u_gate          +83 ps      +74 ps     16
+==============================================  ==========  =========  ==========
+
+The fill bus that misses hold into ``u_lane2`` at the fast corner leaves ``u_fill.u_bus_gate``'s
+registers, 51 ps early, and the late groups are the trunk's B-word gates, most of them behind the
+tree builder's delay buffers. So the spread is set at the tree stage and can be fixed
+there.
+
+The gate balance
+----------------
+
+The tree stage now moves every gate onto the register mean after the register files are hung. A
+gate whose registers come early gets a chain of BUFx2 at its clock pin, one for each 15 ps, and a
+gate whose registers come late is moved ahead of the delay buffers in front of it. Six passes,
+each measured on fresh placement parasitics, took the worst group from 84 to 40 ps off the mean
+(the late B-word groups, which have no delay buffer to skip). Three versions were stopped on the
+way:
+
+1. Gates hung on any tree net within 60 um moved the register mean by 170 ps, because gates on
+   nets near the root made those nets slow.
+2. With the slew repair run once more after the balance, the repair went on splitting nets that
+   were still over its limit (its 16 rounds had ended before), up to the root, whose copies then
+   hung on the port's own net (1,096 ps of slew at ``clk``). The chains need no slew repair, so
+   it is not run there.
+3. Aimed at the mean of the registers without a gate (558.8 ps) instead of all registers, the
+   late groups could not follow, and the port registers spread to +83 ps.
+
+The balance as committed (commit 1c73dcb) against the build of record r20:
+
+======================================  ==================  ==================
+top, slow corner (fast for hold FF)     record r20          record r21
+======================================  ==================  ==================
+after the tree stage, setup WNS         -54.5 ps            -22.2 ps
+  TNS                                   -118.3 ps           -22.2 ps
+after the tree stage, hold SS / FF      -5.1 / -26.7 ps     +10.7 / -10.3 ps
+port registers on clk, to the mean      -55 / +100 ps       -58 / +35 ps
+global route, after repair, setup       -29.6 ps            -12.7 ps
+  TNS                                   -442.5 ps           -22.7 ps
+global route, after repair, hold        +11.2 / -13.3 ps    +13.6 / -2.2 ps
+======================================  ==================  ==================
+
+The early end of the port registers are now the registers without a gate, left 63 ps before the
+mean, which moved up by 45 ps with the delayed gates. Twelve of them are port registers.
