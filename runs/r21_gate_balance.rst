@@ -140,3 +140,45 @@ global route, after repair, hold        +11.2 / -13.3 ps    +13.6 / -2.2 ps
 
 The early end of the port registers are now the registers without a gate, left 63 ps before the
 mean, which moved up by 45 ps with the delayed gates. Twelve of them are port registers.
+
+Flat timing of both levels (``make check-flat-timing`` on the lane's run of record r20 and this
+run) failed on the same paths::
+
+    check_flat_timing: FAIL func/slow (setup WNS -284.23 TNS -543.72, hold WNS 9.21 TNS 0.00 ps; ...)
+    check_flat_timing: FAIL func/fast (setup WNS 251.83 TNS 0.00, hold WNS -18.83 TNS -54.86 ps; ...)
+    check_flat_timing: pass shift/slow setup WNS 765.64 TNS 0.00, hold WNS 9.21 TNS 0.00 ps; ...
+    check_flat_timing: FAIL shift/fast (setup WNS 883.06 TNS 0.00, hold WNS -18.83 TNS -54.86 ps; ...)
+
+The registers without a gate
+----------------------------
+
+With the balance of commit 1c73dcb the registers without a gate kept their arrival while the mean
+moved up. Two further versions were tried on the tree stage of the same placement:
+
+1. A chain of tree buffers between the free registers' common net (``delaynet_43_clk``) and its
+   loads took their mean onto the register mean (three BUFx12, 63.7 to 0.9 ps), but clock gates
+   hang below that net too, and the port registers spread to +104 ps.
+2. Every leaf buffer that drives registers alone became a group of its own, with its chain in
+   front of the leaf (commit 0be92a1). The first run of this version lost the clock of some
+   registers, because a leaf's chain cells were found by name and the names of one leaf's chain
+   can start with another leaf's (``..._split_0``). The chain cells are now kept by gate.
+
+==========================================  ==================  ==================
+top, slow corner (fast for hold FF)         commit 1c73dcb      commit 0be92a1
+==========================================  ==================  ==================
+groups hung again in the first pass         36                  52
+after the tree stage, setup WNS             -22.2 ps            -57.7 ps
+after the tree stage, hold SS / FF          +10.7 / -10.3 ps    +7.5 / +3.6 ps
+port registers on clk, to the mean, SS      -58 / +35 ps        -15 / +18 ps
+port registers on clk, to the mean, FF      -34 / +37 ps        -11 / +26 ps
+cells after the tree stage                  31,726              31,943
+global route, after repair, setup           -12.7 ps            -33.2 ps (6 threads)
+  TNS                                       -22.7 ps            -84.9 ps
+global route, after repair, hold SS / FF    +13.6 / -2.2 ps     +10.1 / -1.2 ps
+==========================================  ==================  ==================
+
+The worst setup of both is the enable of a copy of an output gate, which now waits for
+registers that are clocked later. A global route run again from the saved database of the trial
+read that endpoint at -11.7 ps, so the global router's own variation is of the same size as the
+difference. The leaf-group version went into the flow for its port skew. It has not been routed.
+
