@@ -182,3 +182,77 @@ registers that are clocked later. A global route run again from the saved databa
 read that endpoint at -11.7 ps, so the global router's own variation is of the same size as the
 difference. The leaf-group version went into the flow for its port skew. It has not been routed.
 
+The rebuilt top
+---------------
+
+The top was rebuilt in the working build from its tree stage with the balance of commit 1c73dcb,
+the delay cells kept to hold repair, and the ECO of commits e00ae90 and 5325234 (electrical
+repair after hold repair, and the detailed route from the guides). Its routing took 61 minutes
+and the ECO's route 58, both with no marker.
+
+======================================  ==================  ==================
+top, slow corner (fast for hold FF)     record r20          record r21 rebuild
+======================================  ==================  ==================
+routed and extracted, setup             -63.6 ps            -66.1 ps
+  TNS                                   -2,383.0 ps         -1,777.6 ps
+routed and extracted, hold SS / FF      -39.7 / -51.9 ps    -69.6 / -48.8 ps
+ECO estimate, setup                     -22.7 ps            -17.6 ps
+ECO estimate, hold SS / FF              -25.8 / -44.0 ps    -9.5 / -41.0 ps
+cells added by the ECO                  416                 464
+final database, extracted, setup        -349.2 ps *         -4.8 ps
+final database, extracted, hold SS/FF   -29.3 / -47.4 ps *  -4.9 / -39.6 ps
+cells as placed, top                    32,617 *            32,356
+======================================  ==================  ==================
+
+\* the ECO of the build of record r20, routed from the guides as above.
+
+The ECO's own extraction reads hold about 20 ps worse than sign-off (fast corner: -44.0 ps
+estimated against -24.2 ps signed off on the build of record r20). Hold repair in the ECO stopped
+at -41.0 ps with 460 cells (RSZ-0064), worst at ``u_lane1/beat_data[175]``.
+
+The sign-off's timing checks on the rebuilt top (``signoff run signoff/ssu_top.toml --only timing
+-j 12 --out build/signoff/ssu_top_timing``, no whole run, since the build ended too late in the
+session for one)::
+
+    SIGNOFF FAIL ssu_top (not signed off): 5 passed; failed: clocks; open: slack, electrical; not run: lock, design, ...
+
+The clocks check failed only because its pending row now covers nothing: the port skew passes at
+every corner.
+
+=============================  =========================  =========================
+top sign-off                   record r21, routed ECO     record r21 rebuild
+                               of the r20 build (whole)   (timing checks only)
+=============================  =========================  =========================
+setup SS                       -279.3 ps                  -43.5 ps (2 endpoints)
+hold SS / TT / FF              -10.0 / -12.7 / -24.2 ps   +1.2 / +2.2 / -16.3 ps
+hold endpoints FF              21                         9
+port skew SS / TT / FF         81.1 / 71.7 / 65.1 ps      47.4 / 32.5 / 26.4 ps
+clock slew TT                  46.9 ps                    49.8 ps
+clock skew                     156.2 ps                   102.7 ps
+pins over the slew limit SS    65                         46
+pins over the capacitance SS   14                         14
+=============================  =========================  =========================
+
+The worst port register is now ``u_fiber_in.skid_valid``, a register without a gate, 47 ps
+before the mean at SS, as the tree stage predicted for that group. The remaining misses have one
+cause. The ECO reads the routed nets from the extraction but has no parasitics for the nets of
+the cells that it adds (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``
+before each repair), so it times them as if they had no wire. Its delay cells on long nets then
+break the slew and capacitance limits once routed (``hold13458/Y`` 898.7 ps and 38.2 fF), and
+two of them on the scan input of ``u_lane1`` cost the functional setup there::
+
+     1    9.7377    0.2371    0.2013    1.0517 ^ hold13700/Y (HB4xp67_ASAP7_75t_R)
+     1   27.7342    0.6515    0.4352    1.4869 ^ hold13637/Y (HB4xp67_ASAP7_75t_R)
+                    0.6580    0.0387    1.5256 ^ u_lane1/scan_in[3] (ssu_lane)
+                                        -0.0435   slack (VIOLATED)
+
+The hold that is left is the trunk's beat bus into ``u_lane1`` at the fast corner. The next
+build gives the ECO estimated parasitics for the nets of its new cells and uses the leaf groups
+of commit 0be92a1.
+
+Not run on the rebuild: the whole sign-off (drc, lvs, ir, power, grid, routing and the checks of
+function and structure), the views and our own checks other than flat timing. The tree stage's
+log of the rebuild (``6_cts.log``) was overwritten when a picture target started the tree stage
+of the next commit and was stopped, and its figures above were read from it before that. The
+database itself was not touched.
+

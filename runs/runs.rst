@@ -41,6 +41,8 @@ r20     ssu_top     sign-off *6      -29.1       -56.1        -28.9 FF  0       
 r21     ssu_top     sign-off *7      -279.3      -536.5       -24.2 FF  0            0         497.2 x 249.5             25,666 / 32,617
 r21     ssu_top     tree stage *8    -22.2       -22.2        -10.3 FF  \-           \-        497.2 x 249.5             25,666 / 31,726
 r21     ssu_top     global route *8  -12.7       -22.7        -2.2 FF   0            \-        497.2 x 249.5             25,666 / \-
+r21     ssu_top     routed *8        -66.1       -1,777.6     -48.8 FF  0            0         497.2 x 249.5             25,666 / \-
+r21     ssu_top     sign-off *10     -43.5       -51.7        -16.3 FF  0            not run   497.2 x 249.5             25,666 / 32,356
 r21     ssu_top     tree stage *9    -57.7       -57.7        +3.6 FF   \-           \-        497.2 x 249.5             25,666 / 31,943
 r21     ssu_top     global route *9  -33.2       -84.9        -1.2 FF   0            \-        497.2 x 249.5             25,666 / \-
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
@@ -72,3 +74,5 @@ top rebuilt with its clock gates' groups on the register mean.
 
 \*9 a trial with the registers without a gate balanced by leaf buffer as well (commit 0be92a1),
 up to global route on 6 threads (record r21).
+
+\*10 the timing checks of sign-off alone on the rebuilt top after its ECO (record r21).

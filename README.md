@@ -15,21 +15,24 @@ south edge.
 
 The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The
 lane is signed off: `signoff run signoff/ssu_lane.toml` gave `SIGNOFF PASS` on the lane rebuilt in
-record r20 (commit 861e75c; the lane's stages and figures are those of record r19). The top was
-rebuilt in the same working build (record r20, commit 861e75c). Its ECO's detailed route stopped
-twice on pins without an access point (DRT-1231), so the top of record was finished from its routed
-database before the ECO, and its sign-off run gave `SIGNOFF FAIL` (record r20). Of its three failed
-checks, drc failed only because the pending list still held the grid's sliver-via row, which that
-run found cleared, levels because the lane's own run lay in another build folder, and record because
-the recorded figures are those of record r17. No `make signoff` from a clean checkout has been run
-on the current commit. The last one is that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both
-levels).
+record r20 (commit 861e75c; the lane's stages and figures are those of record r19). The top's last
+whole sign-off run is that of record r21 on the ECO of the build of record r20, routed from its
+guides: `SIGNOFF FAIL`, with slack, clocks and electrical open and the record check failed only on
+its stale pending row (removed), its figures recorded in `runs/signoff.csv`. The top was then
+rebuilt from its tree stage with its clock gates' groups on the register mean and the delay cells
+kept to hold repair (commits 1c73dcb to 5325234, record r21). Only the timing checks of sign-off
+were run on that build, and they passed the clocks check (port skew 47.4 ps at SS) and left setup
+-43.5 ps, hold -16.3 ps at FF and 46 slew pins open. The current commit also balances the
+registers without a gate by leaf buffer (commit 0be92a1), judged on the tree stage and at global
+route only. No `make signoff` from a clean checkout has been run on the current commit. The last
+one is that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both levels).
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run of record r20, top figures from the top's sign-off
-run of record r20 on its database before the ECO, both built from commit 861e75c. Bench figures
-are the same at both levels.
+Lane figures come from the lane's sign-off run of record r20 (commit 861e75c). Top figures come
+from the timing checks of sign-off on the top rebuilt in record r21 (commit 5325234) where the row
+says so, and otherwise from the whole sign-off run of record r21 on the ECO of the build of record
+r20 (commit 861e75c, routed from its guides). Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -37,17 +40,17 @@ are the same at both levels.
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | setup -29.1 ps SS; hold -10.8 ps SS, -12.9 ps TT, -28.9 ps FF (sign-off, extracted, both modes) | open (pending) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: 43 pins over 320 ps at SS, worst 399.9 ps | lane met; top open (pending) |
-| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top: clock slew 48.7 ps (met), port skew 80.3 ps SS | lane met; top port skew open (pending) |
+| setup and hold, top | closed | rebuild, timing checks: setup -43.5 ps SS; hold +1.2 ps SS, +2.2 ps TT, -16.3 ps FF (extracted, both modes) | open (pending) |
+| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top rebuild: 46 pins over 320 ps at SS, worst 898.7 ps, 14 over capacitance | lane met; top open (pending) |
+| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top rebuild: 49.8 ps, 47.4 ps SS (32.5 TT, 26.4 FF) | met |
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.205% VDD, 1.056% VSS; sum 1.535% VDD | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.371% VDD, 1.226% VSS (whole run, lanes' power counted); sum 1.701% VDD | met |
 | cells as placed, whole unit | about 108,000 | 110,923 (4 x 20,547 + 28,735, +2.7%) | met |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top: DRC 0 judged markers on 250 of 1,250 windows, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top (whole run): DRC 0 judged markers on 250 of 1,250 windows, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
 ## What is closed and what is open
 
@@ -61,29 +64,29 @@ checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen ou
 macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen
 to fail on a bad input), `make signoff`, and coverage in CI.
 
-Closed in records r19 and r20: the lane's sign-off, the cap on the top's hold repair at the tree
+Closed in records r19 to r21: the lane's sign-off, the cap on the top's hold repair at the tree
 (the locked `cells` figure is the planned synthesized count, not a bound on added cells), the top's
-tree stage split by step with its unused port-register move removed, the sliver vias of the top's
-grid (the V7.AUX.1 markers, gone in record r20) and the top's clock slew (48.7 ps at TT against 60
-ps, record r20).
+tree stage split by step, the sliver vias of the top's grid (the V7.AUX.1 markers), the top's
+clock slew, the top's port skew (47.4 ps at SS on the rebuild of record r21, with every clock
+gate's registers put on the register mean, before the leaf groups), the ECO's detailed route
+(from the guides, with no marker, in place of the incremental route that stopped on DRT-1231), the
+levels check, the recorded sign-off figures, and the four mutant survivors of the draw with seed
+2 (top mutant 90 now caught by the latency run, the other three shown equivalent in
+`doc/verification.rst`).
 
-Open (the first five items and the recorded figures have rows in signoff/pending):
+Open (each has a row in signoff/pending):
 
-- Setup at the top, -29.1 ps at SS. The flow's own timing after the tree stage is worst at clock
-  gates' enables: the tree builder clocks the gates 300 ps ahead of the registers that drive them
-  (record r20). Three trials on the tree stage did not close it.
-- Hold at the top, -28.9 ps at FF into the lanes' fill inputs and -10.8 ps at SS. The ECO that
-  was to repair it and the slew pins stopped in its detailed route on pins without an access point
-  (DRT-1231) in records r18 and r20.
-- Port skew at the top, 80.3 ps at SS against 50 ps, from the same tree balance.
-- Signal slew at the top, 43 pins over 320 ps at SS.
-- Flat timing across the levels fails in both modes, with hold -29.7 ps at the fast corner into
-  the lanes' fill input registers.
-- The sign-off figures in `runs/signoff.csv` are those of record r17 and are to be recorded again
-  on the next whole run.
+- Setup at the top, -43.5 ps at SS on two scan inputs into `u_lane1`, and hold, -16.3 ps at FF
+  on the trunk's beat bus into `u_lane1`, both on the rebuild of record r21. The ECO times the
+  nets of the cells that it adds without parasitics (EST-0027), so its delay cells on long nets
+  cost setup and break the slew limits once routed.
+- Signal slew and capacitance at the top, 46 pins over 320 ps at SS and 14 over the capacitance
+  limit, from the same delay cells.
+- Flat timing across the levels, which failed on the ECO of the build of record r20 and is run
+  again on the rebuild.
+- The output gates' enables are the worst setup paths after the tree stage (-57.7 ps with the
+  leaf groups), because the enable and the reset run along the 470 um row of output registers.
 - A clean `make signoff` on the current commit, the top's views, and the release.
-- Mutant survivors drawn with seed 2 (lane 7, top 0, 90 and 102) have not been studied. The
-  default draw passes at both levels.
 
 ## Building and testing
 
