@@ -246,12 +246,24 @@ two of them on the scan input of ``u_lane1`` cost the functional setup there::
                     0.6580    0.0387    1.5256 ^ u_lane1/scan_in[3] (ssu_lane)
                                         -0.0435   slack (VIOLATED)
 
-The hold that is left is the trunk's beat bus into ``u_lane1`` at the fast corner. The next
+The hold that is left is the trunk's beat bus into ``u_lane1`` at the fast corner. Flat timing
+(``make check-flat-timing SIGNOFF_TOP_RUN=build/signoff/ssu_top_timing``) read the same two
+causes::
+
+    check_flat_timing: FAIL func/slow (setup WNS -203.99 TNS -512.77, hold WNS 1.18 TNS 0.00 ps; setup scan_in[7] -> u_lane1/u_in.fill_data_q[59]$_DFF_P_; ...)
+    check_flat_timing: FAIL func/fast (setup WNS 228.96 TNS 0.00, hold WNS -7.57 TNS -14.45 ps; ... hold u_trunk.beat_data[175]$_DFF_P_ -> u_lane1/u_in.b_write_data[175]$_DFF_P_; ...)
+    check_flat_timing: pass shift/slow setup WNS 763.94 TNS 0.00, hold WNS 1.18 TNS 0.00 ps; ...
+    check_flat_timing: FAIL shift/fast (setup WNS 881.99 TNS 0.00, hold WNS -7.57 TNS -14.45 ps; ...)
+
+Flat, the scan input reaches the lane's first scan register 160 ps later than the lane's view
+gives at its pin, so the delay cells cost more there than the top's own run shows. The next
 build gives the ECO estimated parasitics for the nets of its new cells and uses the leaf groups
 of commit 0be92a1.
 
 Not run on the rebuild: the whole sign-off (drc, lvs, ir, power, grid, routing and the checks of
-function and structure), the views and our own checks other than flat timing. The tree stage's
+function and structure), the views and our own checks other than flat timing. The CI's command
+(``.ci/run`` on a clean clone of commit f0c8756 with an empty HOME) passed, 20 of 20 steps in
+7 min 55 s. The tree stage's
 log of the rebuild (``6_cts.log``) was overwritten when a picture target started the tree stage
 of the next commit and was stopped, and its figures above were read from it before that. The
 database itself was not touched.
