@@ -255,10 +255,18 @@ causes::
     check_flat_timing: pass shift/slow setup WNS 763.94 TNS 0.00, hold WNS 1.18 TNS 0.00 ps; ...
     check_flat_timing: FAIL shift/fast (setup WNS 881.99 TNS 0.00, hold WNS -7.57 TNS -14.45 ps; ...)
 
-Flat, the scan input reaches the lane's first scan register 160 ps later than the lane's view
-gives at its pin, so the delay cells cost more there than the top's own run shows. The next
-build gives the ECO estimated parasitics for the nets of its new cells and uses the leaf groups
-of commit 0be92a1.
+Flat timing reads that scan input path 160 ps worse than the top's own run does through the
+lane's view, so the delay cells cost more there than the top's run shows. The delay cells at
+fault sit on long nets: ``hold13458`` drives the trunk bit 203 into both ``u_lane1`` and
+``u_lane0``, 104 um apart, and ``hold13637`` drives ``u_lane1/scan_in[3]`` from 104 um away.
+
+One way to give those nets parasitics was tried on the ECO's repair session alone, without a
+route: ``estimate_parasitics -placement`` ahead of ``read_spef``. It removed the EST-0027
+warnings and left the routed figures as they were (-66.1 ps setup, as the extraction says), but
+the new nets still carried no wire afterwards (``report_net net13451``: wire capacitance 0.00),
+so ``read_spef`` drops the estimate of the nets that it does not annotate. The change was not
+kept. Estimating every net from the global route after ``global_route -end_incremental``, or
+keeping hold repair's delay cells off nets that reach more than one lane, remain to be tried.
 
 Not run on the rebuild: the whole sign-off (drc, lvs, ir, power, grid, routing and the checks of
 function and structure), the views and our own checks other than flat timing. The CI's command
