@@ -35,7 +35,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 
 # Slew, setup and hold ECO on the routed database
 # Extraction, repair and the detailed route, each in a session of its own
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_route.tcl FORCE
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash

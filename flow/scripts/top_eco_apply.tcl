@@ -27,6 +27,71 @@ proc report_slack {label} {
   }
 }
 
+# Drivers over the slew limit on extracted nets
+# repair_design leaves some drivers of long extracted nets over the limit at their own output pin,
+# since it sizes them on its own estimate, which these nets do not have (EST-0027): drivers of the
+# trunk's beat bus to the lanes kept 323 to 332 ps at their outputs after it (record r22). A
+# buffer or inverter whose output pin is over the limit less the margin goes up one drive strength
+# at a time, at most three, timed on the net's extracted wires. A pin over the limit at the far
+# end of a wire, where a larger driver does not help, is left to repair_design and listed.
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set inverter_sizes {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+
+proc next_drive {master} {
+  global buffer_sizes inverter_sizes
+  if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_[LR])$} $master -> size kind suffix]} {
+    return ""
+  }
+  set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
+  set index [lsearch -exact $sizes $size]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes [expr {$index + 1}]]$suffix
+}
+
+proc upsize_slew_drivers {margin} {
+  set limit 320.0
+  # Only for this search: the library's limit less the margin
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  set steps [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set left {}
+    set changed 0
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name pin_limit slew slack]} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "top_eco: no pin $name, which is over the slew limit"
+      }
+      set inst [get_cells -of_objects $pin]
+      set bigger [next_drive [get_property $inst ref_name]]
+      if {[get_property $pin direction] ne "output" || $bigger eq ""} {
+        # The lanes' views set no slew limit on their pins, so only the top's own cells are listed.
+        if {[get_property $inst ref_name] ne "ssu_lane"} {
+          lappend left $name
+        }
+        continue
+      }
+      replace_cell $inst $bigger
+      dict incr steps [get_full_name $inst]
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  # A limit on the whole design binds every pin, the lanes' inputs too, where the views set none, so
+  # it is lifted again rather than left at the library's value.
+  set_max_transition 10000 [current_design]
+  puts "top_eco: [dict size $steps] drivers sized up for slew at their outputs; [llength $left] pins left over [expr {$limit * (1.0 - $margin / 100.0)}] ps: [lrange $left 0 19]"
+}
+
 # Extracted timing
 # One extraction, read back into each corner, because extract_parasitics with two corners loaded
 # annotates only one.
@@ -59,11 +124,15 @@ foreach port [$block getBTerms] {
     set_dont_touch [sta::find_net [$port_net getName]]
   }
 }
+source flow/scripts/top_clock.tcl
+source flow/scripts/top_eco_clock.tcl
+report_slack "after the lane edge"
 
 # The slew margin covers the difference between this extraction and sign-off's, which found 37
 # pins over the limit that repair at global route had passed (record r17). The delay cells stay
 # barred here and are freed for hold repair alone (record r21).
 repair_design -slew_margin 10 -cap_margin 5
+upsize_slew_drivers 5
 repair_timing -setup -setup_margin 2 -skip_gate_cloning -skip_pin_swap
 report_slack "after slew and setup repair"
 
@@ -88,6 +157,7 @@ report_slack "after hold repair, new nets estimated"
 # drove 31 fF at 711 ps in record r21), so electrical repair runs once more, with the delay cells
 # barred again.
 repair_design -slew_margin 10 -cap_margin 5
+upsize_slew_drivers 5
 report_slack "after the last electrical repair"
 
 # Resized cells are freed for legalization, since a locked cell that grew overlapped its
