@@ -71,6 +71,15 @@ $(LANE_VIEWS)/ssu_lane.lef: $(LANE_VIEW_DB)
 	echo 'read_db $(LANE_VIEW_DB); write_abstract_lef -bloat_occupied_layers $@' > $(LANE_VIEWS)/lef.tcl
 	$(OPENROAD) $(LANE_VIEWS)/lef.tcl > $(LANE_VIEWS)/lef.log 2>&1 || { tail -20 $(LANE_VIEWS)/lef.log; exit 1; }
 
+# The lane's mean clock insertion without a port driver, as its views hold it, for the top's ECO
+LANE_VIEW_INSERTION := $(LANE_VIEWS)/ssu_lane_insertion.txt
+$(LANE_VIEW_INSERTION): $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_SDC) flow/scripts/lane_view_insertion.tcl
+	@mkdir -p $(@D)
+	$(LANE_ENV) LANE_FAST_LIBS="$(strip $(subst _SS_,_FF_,$(LANE_LIBS)))" LANE_VIEW_DB=$(LANE_VIEW_DB) \
+	  LANE_VIEW_SPEF=$(LANE_VIEW_SPEF) VIEW_FILE=$@ $(OPENROAD) flow/scripts/lane_view_insertion.tcl \
+	  > $(LANE_VIEWS)/insertion.log 2>&1 || { tail -20 $(LANE_VIEWS)/insertion.log; exit 1; }
+	@grep '^lane_view_insertion' $(LANE_VIEWS)/insertion.log
+
 $(LANE_VIEWS)/ssu_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_SDC) flow/top.mk
 	@mkdir -p $(@D)
 	echo "$$LANE_VIEW_TCL" > $(LANE_VIEWS)/view_$*.tcl

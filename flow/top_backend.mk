@@ -6,7 +6,8 @@ TOP_FAST_LIBS = $(subst _SS_,_FF_,$(subst ssu_lane_slow.lib,ssu_lane_fast.lib,$(
 # The lane's mean clock insertion per corner, written by its clock tree stage
 LANE_INSERTION_FILE ?= $(LANE)/clock_insertion.txt
 
-TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE)
+TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE) \
+  LANE_VIEW_INSERTION=$(LANE_VIEW_INSERTION)
 
 # The top's detailed routes take most of its build (101 minutes on 6 threads, record r19), so the
 # routing sessions get 12 of the machine's 15 cores, also a fixed count.
@@ -35,7 +36,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 
 # Slew, setup and hold ECO on the routed database
 # Extraction, repair and the detailed route, each in a session of its own
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl FORCE
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash

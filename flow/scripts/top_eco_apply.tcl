@@ -98,7 +98,9 @@ proc upsize_slew_drivers {margin} {
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/7_eco_routed.spef
 }
-source $top_dir/6_lane_latency.tcl
+# The lanes are timed through their views alone, as sign-off times them. The tree stage's added
+# latency on their clk nets (6_lane_latency.tcl) came from an insertion measured behind a port
+# driver that the views do not have (record r22).
 report_slack "routed"
 
 # Repair

@@ -1,34 +1,20 @@
 # Top ECO: the lane edge of the clock tree on the extracted routed wires
-# The tree stage puts the lanes' clk pins one lane insertion ahead of the register mean, on placement
-# estimates. Routed and extracted, the top's register trees came out 61 ps earlier than that
-# estimate at the slow corner and the lane branch 29 ps later, so that the lanes' registers were
-# clocked about 100 ps after the top's, and the trunk's beat bus and the scan inputs missed hold
-# into the lanes by up to 70 ps (record r22). The tree builder's nets carry a non-default rule that
-# the estimates do not model; the lane branch, built by hand, has none.
-# Here the register trees take whole buffers at their head, next to the port, until the lanes'
-# offset at the worse corner is closest to its target. The new nets are a few microns long, so
-# that their missing parasitics matter little.
+# The tree stage puts the lanes' clk pins one lane insertion ahead of the register mean, on
+# placement estimates. Routed and extracted, the top's register trees came out 61 ps earlier than
+# that estimate at the slow corner and the lane branch 29 ps later (record r22). The tree
+# builder's nets carry a non-default rule that the estimates do not model; the lane branch, built
+# by hand, has none. The tree stage's lane insertion (the lane's clock_insertion.txt) was also
+# measured behind the SDC's BUFx2 at the lane's clk port, 52 ps more at SS than the lane's views
+# hold (record r22).
+# Here the lanes are timed through their views alone, as sign-off times them, and the register
+# trees take whole buffers at their head, next to the port, until the lanes' clk pins lead the
+# register mean by the lane's insertion without a port driver at the worse corner as closely as
+# whole buffers allow. The new nets are a few microns long, so that their missing parasitics
+# matter little.
 
-# The lane view's own clock tree path, the mean of its early and late values
-proc view_tree {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set values {}
-  foreach kind {min max} {
-    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"" $text -> value]} {
-      error "top_eco: no ${kind}_clock_tree_path in $file"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-# The lanes' clk arrivals carry the difference between the lane's insertion and its view's tree
-# (6_lane_latency.tcl), so the register mean should lead them by the view's tree. The error is
-# negative where the lanes are late.
+# The error is negative where the lanes are late.
 proc lane_edge_errors {} {
-  global lane_view_tree
+  global lane_insertion
   set errors {}
   foreach corner {slow fast} {
     set sum 0.0
@@ -38,9 +24,9 @@ proc lane_edge_errors {} {
     }
     set lane_mean [expr {$sum / [llength $lanes]}]
     set register_mean [mean_clock_arrival clk $corner]
-    lappend errors [expr {$register_mean - $lane_mean - $lane_view_tree($corner)}]
+    lappend errors [expr {$register_mean - $lane_mean - $lane_insertion($corner)}]
     puts [format "top_eco: %s corner, lane clk pins %.1f ps, register mean %.1f ps, lead %.1f ps against %.1f ps" \
-      $corner $lane_mean $register_mean [expr {$register_mean - $lane_mean}] $lane_view_tree($corner)]
+      $corner $lane_mean $register_mean [expr {$register_mean - $lane_mean}] $lane_insertion($corner)]
   }
   return $errors
 }
@@ -75,10 +61,15 @@ proc remove_register_delay {buffer} {
   $input connect $source
 }
 
-set view_files(slow) [lsearch -inline $::env(TOP_LIBS) *ssu_lane_*.lib]
-set view_files(fast) [lsearch -inline $::env(TOP_FAST_LIBS) *ssu_lane_*.lib]
+set insertion_file [open $::env(LANE_VIEW_INSERTION)]
+foreach {corner value} [read $insertion_file] {
+  set lane_insertion($corner) $value
+}
+close $insertion_file
 foreach corner {slow fast} {
-  set lane_view_tree($corner) [view_tree $view_files($corner)]
+  if {![info exists lane_insertion($corner)]} {
+    error "top_eco: no $corner insertion in $::env(LANE_VIEW_INSERTION)"
+  }
 }
 
 if {[[ord::get_db_block] findInst clkbuf_core_delay_0] eq "NULL"} {

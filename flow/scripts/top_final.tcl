@@ -73,7 +73,7 @@ write_spef $top_dir/8_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/8_final.spef
 }
-source $top_dir/6_lane_latency.tcl
+# The lanes are timed through their views alone, as sign-off times them (record r22).
 foreach corner {slow fast} {
   puts [format "top_final: extracted, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
