@@ -36,14 +36,16 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 
 # Slew, setup and hold ECO on the routed database
 # Extraction, repair and the detailed route, each in a session of its own
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl FORCE
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { tail -20 $(TOP)/7_eco.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { tail -20 $(TOP)/7_eco_route.log; exit 1; }
-	grep -h '^top_eco' $(TOP)/7_eco.log $(TOP)/7_eco_route.log
+	$(TOP_BACKEND_ENV) ECO_STEP=vt $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_vt_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_vt_extract.log; exit 1; }
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_vt.tcl > $(TOP)/7_eco_vt.log 2>&1 || { tail -20 $(TOP)/7_eco_vt.log; exit 1; }
+	grep -h '^top_eco' $(TOP)/7_eco.log $(TOP)/7_eco_route.log $(TOP)/7_eco_vt.log
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
