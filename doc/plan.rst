@@ -552,6 +552,19 @@ and hold repair, so no stage caps the buffers that it adds. Hold repair at the t
 route and in the routed ECO sees the lanes' own timing arcs 5% earlier, because flat timing read
 the hold across the lane edge 9 ps below what the top read through the lanes' views (record r17).
 
+The tree stage balances the lanes' branch against the register mean on placement estimates, which
+do not model the tree builder's non-default rule on its nets. Routed and extracted, the register
+trees came out about 60 ps earlier than estimated at the slow corner and the lanes' branch 30 ps
+later, which cost hold into the lanes and setup out of them (record r22). The routed ECO
+therefore times the lanes through their views alone, as sign-off does, measures the lanes' lead
+on the extracted wires first and gives the register trees whole buffers at their head, next to
+the port, until the worse corner is closest to the lane's mean insertion as its views hold it
+(without the port driver of the lane's SDC, which added 52 ps at SS to the lane's own figure).
+Its electrical repair then sizes up the buffers and inverters that are over the slew limit at
+their own outputs on the extracted wires, which repair_design leaves because it sizes on its own
+estimate. After its detailed route, a last session swaps the regular-threshold cells of setup
+paths below 3 ps to their low-threshold twins, which need no new wires.
+
 Known risks
 -----------
 

@@ -45,6 +45,10 @@ r21     ssu_top     routed *8        -66.1       -1,777.6     -48.8 FF  0       
 r21     ssu_top     sign-off *10     -43.5       -51.7        -16.3 FF  0            not run   497.2 x 249.5             25,666 / 32,356
 r21     ssu_top     tree stage *9    -57.7       -57.7        +3.6 FF   \-           \-        497.2 x 249.5             25,666 / 31,943
 r21     ssu_top     global route *9  -33.2       -84.9        -1.2 FF   0            \-        497.2 x 249.5             25,666 / \-
+r22     ssu_top     routed *11       -49.9       -107.9       -19.2 FF  0            0         497.2 x 249.5             25,666 / \-
+r22     ssu_top     ECO final *11    -2.8        -2.8         +4.2 FF   0            0         497.2 x 249.5             25,666 / 32,375
+r22     ssu_top     sign-off *11     -2.8        -2.8         +0.3 FF   0            0         497.2 x 249.5             25,666 / 32,375
+r22     ssu_top     sign-off *12     +5.3        0            +0.3 FF   0            not run   497.2 x 249.5             25,666 / 32,375
 ======  ==========  ===============  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -55,7 +59,8 @@ first ``make signoff`` from a clean checkout to a verdict, record r17 the first 
 whose detailed router ran out of memory, record r19 the lane's sign-off with its ECO in the chain
 and the top with its new tree stage, record r20 the rebuild on 12 routing threads, the stopped ECO
 route and the clock-gate trials, record r21 the ECO routed from its guides, its sign-off, and the
-top rebuilt with its clock gates' groups on the register mean.
+top rebuilt with its clock gates' groups on the register mean, record r22 the lane edge
+rebalanced on the extracted wires, the whole sign-off run of the top and its threshold swaps.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -76,3 +81,10 @@ top rebuilt with its clock gates' groups on the register mean.
 up to global route on 6 threads (record r21).
 
 \*10 the timing checks of sign-off alone on the rebuilt top after its ECO (record r21).
+
+\*11 the top from the tree stage of commit 0be92a1, routed on 12 threads, through the ECO of
+commit 81af6fd (the lane edge on the extracted wires, the lanes timed through their views); the
+routed row is the ECO's own extraction (record r22).
+
+\*12 the timing checks of sign-off alone after the four threshold swaps of commit 95122af
+(record r22).

@@ -21,16 +21,16 @@ ssu_top,bench_latency_cycles,12
 ssu_top,bench_rows_per_kcycle,4000
 ssu_top,bench_steady_end_ns,3102.5
 ssu_top,bench_steady_start_ns,2586.5
-ssu_top,cell_area_um2,6294.2
+ssu_top,cell_area_um2,6264.44
 ssu_top,core_area_um2,122441
 ssu_top,die_area_um2,124049
 ssu_top,excepted_endpoints,1256
 ssu_top,exceptions,10
-ssu_top,hold_slack_ns,-0.024177
+ssu_top,hold_slack_ns,0.000312
 ssu_top,max_delays_ns,1
 ssu_top,period_ns,1
-ssu_top,power_mw,213.86
-ssu_top,setup_slack_ns,-0.279259
+ssu_top,power_mw,214.306
+ssu_top,setup_slack_ns,-0.002774
 ssu_top,synth_cells,25666
 ssu_top,timed_endpoints,44698
-ssu_top,wire_length_um,541021
+ssu_top,wire_length_um,542190

@@ -13,26 +13,27 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is **not signed off**. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The
-lane is signed off: `signoff run signoff/ssu_lane.toml` gave `SIGNOFF PASS` on the lane rebuilt in
-record r20 (commit 861e75c; the lane's stages and figures are those of record r19). The top's last
-whole sign-off run is that of record r21 on the ECO of the build of record r20, routed from its
-guides: `SIGNOFF FAIL`, with slack, clocks and electrical open and the record check failed only on
-its stale pending row (removed), its figures recorded in `runs/signoff.csv`. The top was then
-rebuilt from its tree stage with its clock gates' groups on the register mean and the delay cells
-kept to hold repair (commits 1c73dcb to 5325234, record r21). Only the timing checks of sign-off
-were run on that build, and they passed the clocks check (port skew 47.4 ps at SS) and left setup
--43.5 ps, hold -16.3 ps at FF and 46 slew pins open. The current commit also balances the
-registers without a gate by leaf buffer (commit 0be92a1), judged on the tree stage and at global
-route only. No `make signoff` from a clean checkout has been run on the current commit. The last
-one is that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both levels).
+The design is **not signed off** until one `make signoff` from a clean checkout passes at both
+levels. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). The lane is signed off:
+`signoff run signoff/ssu_lane.toml` gave `SIGNOFF PASS` on the lane rebuilt in record r20 (commit
+861e75c; the lane's stages and figures are those of record r19). The top was rebuilt in record
+r22 from the tree stage of commit 0be92a1, routed on 12 threads, and taken through the ECO of
+commits a463973 to 95122af: the lanes' clock edge rebalanced on the extracted wires against the
+lane's insertion as its views hold it, electrical, setup and hold repair, the detailed route from
+the guides, and four threshold swaps on the routed database. The whole sign-off run on that
+database before the swaps (`signoff run signoff/ssu_top.toml -j 12 --record`) failed only on setup,
+-2.8 ps at SS on one endpoint, and on the stale pending rows; the timing checks of sign-off and
+flat timing across the levels then passed on the swapped database. The figures below name their
+run. No `make signoff` from a clean checkout has been run on the current commit; the last one is
+that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both levels).
 
 ## Targets and results
 
 Lane figures come from the lane's sign-off run of record r20 (commit 861e75c). Top figures come
-from the timing checks of sign-off on the top rebuilt in record r21 (commit 5325234) where the row
-says so, and otherwise from the whole sign-off run of record r21 on the ECO of the build of record
-r20 (commit 861e75c, routed from its guides). Bench figures are the same at both levels.
+from record r22 (commits 95122af and after): the whole sign-off run on the top before its four
+threshold swaps, and, where the row says so, the timing checks of sign-off (`--only timing`) and
+flat timing on the final database after them. The two databases differ only in the masters of
+those four cells, which keep their outlines and pins. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -40,17 +41,18 @@ r20 (commit 861e75c, routed from its guides). Bench figures are the same at both
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | rebuild, timing checks: setup -43.5 ps SS; hold +1.2 ps SS, +2.2 ps TT, -16.3 ps FF (extracted, both modes) | open (pending) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top rebuild: 46 pins over 320 ps at SS, worst 898.7 ps, 14 over capacitance | lane met; top open (pending) |
-| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top rebuild: 49.8 ps, 47.4 ps SS (32.5 TT, 26.4 FF) | met |
-| SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases) | met |
+| setup and hold, top | closed | after the swaps, timing checks: every item of slack passed (setup +5.3 ps SS in the final stage's extraction and in flat timing); before them, whole run: setup -2.8 ps SS on one endpoint, hold +6.7 ps SS, +7.3 ps TT, +0.3 ps FF | met on the timing checks; whole run on the swapped database not yet recorded |
+| flat timing across the levels | closed | after the swaps: func slow setup +5.31 ps, hold +6.72 ps; func fast hold +0.31 ps; shift passes | met |
+| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: none over (whole run and timing checks) | met |
+| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top 49.2 ps, 36.8 ps (whole run) | met |
+| SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases of record r21; the top of record r22 has no SLVT cell either) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.371% VDD, 1.226% VSS (whole run, lanes' power counted); sum 1.701% VDD | met |
-| cells as placed, whole unit | about 108,000 | 110,923 (4 x 20,547 + 28,735, +2.7%) | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.306% VDD, 1.162% VSS (whole run, lanes' power counted); sum 1.637% VDD, 1.431% VSS (`make check-ir-sum`) | met |
+| cells as placed, whole unit | about 108,000 | 110,923 (4 x 20,547 + 28,735, +2.7%, placement stages) | met |
 | no 256x128 macro | none in any netlist or database | none (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
-| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top (whole run): DRC 0 judged markers on 250 of 1,250 windows, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
+| DRC, LVS, routing, antenna, grid | clean | lane: all pass; top (whole run): DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
 ## What is closed and what is open
 
@@ -64,29 +66,26 @@ checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen ou
 macro, and the scripts for flat timing across the levels and the IR drop sum per rail, each seen
 to fail on a bad input), `make signoff`, and coverage in CI.
 
-Closed in records r19 to r21: the lane's sign-off, the cap on the top's hold repair at the tree
-(the locked `cells` figure is the planned synthesized count, not a bound on added cells), the top's
-tree stage split by step, the sliver vias of the top's grid (the V7.AUX.1 markers), the top's
-clock slew, the top's port skew (47.4 ps at SS on the rebuild of record r21, with every clock
-gate's registers put on the register mean, before the leaf groups), the ECO's detailed route
-(from the guides, with no marker, in place of the incremental route that stopped on DRT-1231), the
-levels check, the recorded sign-off figures, and the four mutant survivors of the draw with seed
-2 (top mutant 90 now caught by the latency run, the other three shown equivalent in
-`doc/verification.rst`).
+Closed in records r19 to r22: the lane's sign-off, the cap on the top's hold repair at the tree,
+the top's tree stage split by step, the sliver vias of the top's grid, the top's clock slew and
+port skew, the ECO's detailed route (from the guides, with no marker), the levels check, the four
+mutant survivors of the draw with seed 2, and in record r22 the top's hold across the lane edge
+(the ECO rebalances the lanes' clock edge on the extracted wires against the lane's insertion as
+its views hold it), the top's signal slew and capacitance (the ECO sizes drivers on their
+extracted wires), the top's setup (four threshold swaps on the reset register's path into the
+output queues) and flat timing across the levels. `signoff/pending` is empty.
 
-Open (each has a row in signoff/pending):
+Open:
 
-- Setup at the top, -43.5 ps at SS on two scan inputs into `u_lane1`, and hold, -16.3 ps at FF
-  on the trunk's beat bus into `u_lane1`, both on the rebuild of record r21. The ECO times the
-  nets of the cells that it adds without parasitics (EST-0027), so its delay cells on long nets
-  cost setup and break the slew limits once routed.
-- Signal slew and capacitance at the top, 46 pins over 320 ps at SS and 14 over the capacitance
-  limit, from the same delay cells.
-- Flat timing across the levels, which failed on the ECO of the build of record r20 and is run
-  again on the rebuild.
-- The output gates' enables are the worst setup paths after the tree stage (-57.7 ps with the
-  leaf groups), because the enable and the reset run along the 470 um row of output registers.
-- A clean `make signoff` on the current commit, the top's views, and the release.
+- A whole sign-off run on the top after its threshold swaps, and one `make signoff` from a clean
+  checkout at both levels (about 4 hours). The whole run on the top before the swaps passed every
+  check but setup (-2.8 ps at SS) and the pending rows that this record removes.
+- The tree stage still balances the lanes against their insertion measured behind the lane SDC's
+  port driver (306.1 ps at SS against 254.3 ps in the views), and the global route times the lanes
+  with that added latency; the ECO corrects both, with two buffers at the register trees' head.
+- The reset register's paths into the output queues are the worst setup paths (its clock is
+  92 ps later than their capture); hold at FF is +0.3 ps after the ECO.
+- The top's views (`make views-top`) and the release.
 
 ## Building and testing
 
