@@ -100,7 +100,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
 | `make eco-lane` | the hold and slew ECO on the routed lane, extraction and repair in two sessions, in the lane's chain to GDS |
-| `make eco-top` | the top's slew, setup and hold ECO on the extracted routed wires: extraction, repair, and a detailed route of every signal net from the guides, each in a session of its own |
+| `make eco-top` | the top's ECO on the extracted routed wires: extraction, the lanes' clock edge rebalanced at the register trees' head, slew, setup and hold repair, a detailed route of every signal net from the guides, and threshold swaps on the paths still short of setup, each in a session of its own |
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
 | `make views`, `make views-lane`, `make views-top` | the hand-off views of each level under `build/views/`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF and the SDC of each mode |
 | `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
