@@ -182,9 +182,23 @@ flat timing                            func slow -204.0 ps setup,  func slow -2.
                                        fast -7.6 ps hold           (all pass after the swaps)
 =====================================  ==========================  ==========================
 
-Not run on the swapped database at the time of this record: the whole sign-off run (a run in
-the separate checkout had started and passed its first checks), the views and ``make signoff``
-from a clean checkout. The tree stage and the global route still target the lane's insertion
+A whole run on the swapped database in the same separate checkout
+(``signoff run signoff/ssu_top.toml -j 6 --record --out build/signoff/ssu_top_vt``, 78 minutes)::
+
+    PASS  electrical   13 of 13 items passed, 3024 s
+    PASS  slack        36 of 36 items passed, 3025 s
+    PASS  ir           2 of 2 items passed, 3470 s
+    PASS  drc          3 of 3 items passed, 3585 s
+    PASS  clocks       16 of 16 items passed, 4410 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ssu_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL ssu_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+That checkout held no sign-off run of the lane, so the levels check failed there and the power
+counted no lane (51.9 mW), which makes its power and IR figures unusable; its recorded figures
+were not taken into ``runs/signoff.csv``, which holds those of the run before the swaps. Not run
+at the time of this record: a whole run after the swaps in the main build, the views and
+``make signoff`` from a clean checkout. The tree stage and the global route still target the lane's insertion
 behind the port driver and time the lanes with the added latency; the ECO corrects both with two
 buffers. The next tree stage should take the insertion of ``ssu_lane_insertion.txt`` and no
 added latency. The worst hold is +0.3 ps at FF, and the worst setup is the reset register's, late

@@ -23,8 +23,11 @@ lane's insertion as its views hold it, electrical, setup and hold repair, the de
 the guides, and four threshold swaps on the routed database. The whole sign-off run on that
 database before the swaps (`signoff run signoff/ssu_top.toml -j 12 --record`) failed only on setup,
 -2.8 ps at SS on one endpoint, and on the stale pending rows; the timing checks of sign-off and
-flat timing across the levels then passed on the swapped database. The figures below name their
-run. No `make signoff` from a clean checkout has been run on the current commit; the last one is
+flat timing across the levels then passed on the swapped database. A whole run on the swapped
+database, in a separate checkout whose build held it, passed 28 checks (slack, electrical, DRC,
+LVS, IR, clocks among them) and failed only the levels check, since that checkout held no sign-off
+run of the lane; for the same reason it counted no lane power, so its power and IR figures are
+not used. The figures below name their run. No `make signoff` from a clean checkout has been run on the current commit; the last one is
 that of record r17 (commit 0da03a3, `SIGNOFF OPEN` at both levels).
 
 ## Targets and results
@@ -41,7 +44,7 @@ those four cells, which keep their outlines and pins. Bench figures are the same
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | after the swaps, timing checks: every item of slack passed (setup +5.3 ps SS in the final stage's extraction and in flat timing); before them, whole run: setup -2.8 ps SS on one endpoint, hold +6.7 ps SS, +7.3 ps TT, +0.3 ps FF | met on the timing checks; whole run on the swapped database not yet recorded |
+| setup and hold, top | closed | after the swaps, timing checks: every item of slack passed (setup +5.3 ps SS in the final stage's extraction and in flat timing); before them, whole run: setup -2.8 ps SS on one endpoint, hold +6.7 ps SS, +7.3 ps TT, +0.3 ps FF | met (timing checks, and the whole run in a separate checkout) |
 | flat timing across the levels | closed | after the swaps: func slow setup +5.31 ps, hold +6.72 ps; func fast hold +0.31 ps; shift passes | met |
 | slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: none over (whole run and timing checks) | met |
 | clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top 49.2 ps, 36.8 ps (whole run) | met |
@@ -77,9 +80,10 @@ output queues) and flat timing across the levels. `signoff/pending` is empty.
 
 Open:
 
-- A whole sign-off run on the top after its threshold swaps, and one `make signoff` from a clean
-  checkout at both levels (about 4 hours). The whole run on the top before the swaps passed every
-  check but setup (-2.8 ps at SS) and the pending rows that this record removes.
+- A whole sign-off run on the top after its threshold swaps in the main build, beside the lane's
+  own run, and one `make signoff` from a clean checkout at both levels (about 4 hours). The whole
+  run before the swaps passed every check but setup (-2.8 ps at SS) and the pending rows that
+  record r22 removes; the one after them, in a separate checkout, failed only the levels check.
 - The tree stage still balances the lanes against their insertion measured behind the lane SDC's
   port driver (306.1 ps at SS against 254.3 ps in the views), and the global route times the lanes
   with that added latency; the ECO corrects both, with two buffers at the register trees' head.
