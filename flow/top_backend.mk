@@ -36,7 +36,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 
 # Slew, setup and hold ECO on the routed database
 # Extraction, repair and the detailed route, each in a session of its own
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/port_reference.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
@@ -50,7 +50,7 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
-$(TOP)/8_final.hash: $(TOP)/7_eco.odb $(TOP_SDC) flow/scripts/top_final.tcl FORCE
+$(TOP)/8_final.hash: $(TOP)/7_eco.odb $(TOP_SDC) flow/scripts/port_reference.tcl flow/scripts/top_final.tcl FORCE
 	$(call update-hash)
 
 $(TOP)/8_final.odb: $(TOP)/8_final.hash

@@ -11,7 +11,17 @@ foreach lib $::env(TOP_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
+# The extracted wires are read ahead of the SDC, so that its port delays count from the registers
+# nearest each corner's mean arrival on these wires, as in sign-off (port_reference.tcl), and once
+# more after it, for the loads that it sets.
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_eco_routed.spef
+}
+source flow/scripts/port_reference.tcl
 read_sdc $::env(TOP_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_eco_routed.spef
+}
 source $::env(KIT_DIR)/setRC.tcl
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
@@ -93,11 +103,8 @@ proc upsize_slew_drivers {margin} {
 }
 
 # Extracted timing
-# One extraction, read back into each corner, because extract_parasitics with two corners loaded
-# annotates only one.
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/7_eco_routed.spef
-}
+# One extraction, read back into each corner above, because extract_parasitics with two corners
+# loaded annotates only one.
 # The lanes are timed through their views alone, as sign-off times them. The tree stage's added
 # latency on their clk nets (6_lane_latency.tcl) came from an insertion measured behind a port
 # driver that the views do not have (record r22).

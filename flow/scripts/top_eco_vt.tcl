@@ -17,10 +17,15 @@ foreach lib $::env(TOP_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 
 # The extraction of the routed ECO, from a session of its own (top_eco.tcl with ECO_STEP=vt),
-# read back into each corner
+# read back into each corner ahead of the SDC, so that its port delays count from the registers
+# nearest each corner's mean arrival on these wires (port_reference.tcl), and again after it
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/7_eco_vt.spef
+}
+source flow/scripts/port_reference.tcl
+read_sdc $::env(TOP_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/7_eco_vt.spef
 }

@@ -10,8 +10,6 @@ foreach lib $::env(TOP_LIBS) {
 foreach lib $::env(TOP_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 
 # Fill
 # Plain fillers only, because decap added after routing can break spacing to the wires.
@@ -70,6 +68,15 @@ extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 # One extraction read back into each corner, because extract_parasitics with two corners loaded
 # annotates only one.
 write_spef $top_dir/8_final.spef
+# The SDC comes after the wires, so that its port delays count from the registers nearest each
+# corner's mean arrival on them (port_reference.tcl), and the wires once more after it, for the
+# loads that it sets.
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/8_final.spef
+}
+set ::clock_tree_built 1
+source flow/scripts/port_reference.tcl
+read_sdc $::env(TOP_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/8_final.spef
 }
