@@ -12,6 +12,11 @@ NUM_CORES ?= 4
 # every OpenROAD stage runs on a fixed count and repeats exactly.
 THREADS := 6
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Detailed routes take most of a build (the lane's first route 42 minutes on 6 threads, each of the
+# top's about 55 on 12, record r23), so the sessions that route run on 14 of the machine's 15
+# cores, also a fixed count, and their stages' hashes hold it.
+ROUTE_THREADS := 14
+ROUTE_OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Its hash file is rewritten only when the hash differs, and the stage's

@@ -19,9 +19,11 @@ $(LANE)/6_cts.odb: $(LANE)/6_cts.hash
 	$(call run-stage,lane_cts.tcl)
 
 $(LANE)/7_route.hash: $(LANE)/6_cts.odb flow/scripts/lane_route.tcl FORCE
-	$(call update-hash,$(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
+	$(call update-hash,$(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(ROUTE_THREADS))
 
+# The sessions that route run on ROUTE_THREADS (Makefile)
 $(LANE)/7_route.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
+$(LANE)/7_route.odb: OPENROAD = $(ROUTE_OPENROAD)
 $(LANE)/7_route.odb: $(LANE)/7_route.hash
 	$(call run-stage,lane_route.tcl)
 
@@ -29,9 +31,10 @@ $(LANE)/7_route.odb: $(LANE)/7_route.hash
 # With the extraction in the repair's own session its detailed route did not
 # converge (record r11), so the two run in sessions of their own (record r18).
 $(LANE)/7_eco.hash: $(LANE)/7_route.odb $(LANE_SDC) flow/scripts/lane_eco.tcl flow/scripts/lane_eco_apply.tcl FORCE
-	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER))
+	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(ROUTE_THREADS))
 
 $(LANE)/7_eco.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
+$(LANE)/7_eco.odb: OPENROAD = $(ROUTE_OPENROAD)
 $(LANE)/7_eco.odb: $(LANE)/7_eco.hash
 	@$(LANE_ENV) $(OPENROAD) flow/scripts/lane_eco.tcl > $(LANE)/7_eco_extract.log 2>&1 || { tail -30 $(LANE)/7_eco_extract.log; exit 1; }
 	$(call run-stage,lane_eco_apply.tcl)

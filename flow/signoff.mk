@@ -58,14 +58,29 @@ check-ir-sum-bad:
 # Whole sign-off
 # Hours long and outside CI. Every step runs whatever the earlier ones gave, and the summary
 # lists each one. A signoff run that ends SIGNOFF OPEN counts as open, which does not fail the target.
+# The steps run in groups, one group after another. Within a group its chains run side by side, and
+# each chain's steps one after another: the lane's sign-off beside the top's build, and the views
+# and our own checks of the final databases beside the top's sign-off, so that a clean run fits in
+# a working day (about 6 hours one step at a time, record r23).
 SIGNOFF_STEPS := build/checks/signoff_steps
 SIGNOFF_ORDER := final-lane lane-views signoff-lane final-top signoff-top views \
   flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum \
   floorplan-lane floorplan-top slvt cells scan-lane scan-top reset-x no-256x128
+SIGNOFF_GROUPS := 1 2 3 4 5
+signoff_group_1 := final-lane
+signoff_group_2 := lane-views
+signoff_group_3 := signoff-lane final-top
+signoff_group_4 := signoff-top views,floorplan-lane,floorplan-top,slvt,cells,scan-lane,scan-top,reset-x,no-256x128
+signoff_group_5 := flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum
+comma := ,
+signoff_chains = $(foreach group,$(SIGNOFF_GROUPS),$(signoff_group_$(group)))
+ifneq ($(sort $(subst $(comma), ,$(signoff_chains))),$(sort $(SIGNOFF_ORDER)))
+$(error flow/signoff.mk: the groups hold other steps than SIGNOFF_ORDER)
+endif
 
 SUBMAKE = $(MAKE) --no-print-directory
 step_final-lane = $(SUBMAKE) final-lane
-step_lane-views = $(SUBMAKE) lane-views
+step_lane-views = $(SUBMAKE) -j4 lane-views
 step_signoff-lane = signoff run signoff/ssu_lane.toml -j $(SIGNOFF_JOBS)
 step_final-top = $(SUBMAKE) final-top
 step_signoff-top = signoff run signoff/ssu_top.toml -j $(SIGNOFF_JOBS)
@@ -84,15 +99,17 @@ step_reset-x = $(SUBMAKE) check-reset-x
 step_no-256x128 = $(SUBMAKE) check-256x128
 
 SIGNOFF_TARGETS := $(addprefix signoff-step-,$(SIGNOFF_ORDER))
-.PHONY: signoff $(SIGNOFF_TARGETS)
+SIGNOFF_GROUP_TARGETS := $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+.PHONY: signoff $(SIGNOFF_TARGETS) $(SIGNOFF_GROUP_TARGETS)
 .NOTPARALLEL: signoff
 
+# A step records its result and always ends well, so that a chain goes on after a failed step.
 $(SIGNOFF_TARGETS): signoff-step-%:
 	@mkdir -p $(SIGNOFF_STEPS)
 	@rm -f $(SIGNOFF_STEPS)/$*.result
-	@echo "signoff: step $*"
+	@echo "signoff: step $* ($$(date +%H:%M))"
 	@start=$$SECONDS; \
-	if $(step_$*) 2>&1 | tee $(SIGNOFF_STEPS)/$*.log; then \
+	if $(step_$*) > $(SIGNOFF_STEPS)/$*.log 2>&1; then \
 	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(SIGNOFF_STEPS)/$*.log | tail -1); \
 	  case $$verdict in \
 	    "" | PASS) result=pass ;; \
@@ -103,9 +120,18 @@ $(SIGNOFF_TARGETS): signoff-step-%:
 	  result=fail; \
 	fi; \
 	echo "$$result" > $(SIGNOFF_STEPS)/$*.result; \
-	echo "signoff: step $* $$result ($$(( (SECONDS - start) / 60 )) min)"
+	echo "signoff: step $* $$result ($$(( (SECONDS - start) / 60 )) min)"; \
+	tail -3 $(SIGNOFF_STEPS)/$*.log | sed 's/^/  $*: /'
 
-signoff: $(SIGNOFF_TARGETS)
+# A chain: steps joined by commas, one after another
+signoff-chain-%:
+	@for step in $(subst $(comma), ,$*); do $(SUBMAKE) signoff-step-$$step; done
+
+$(SIGNOFF_GROUP_TARGETS): signoff-group-%:
+	@echo "signoff: group $* ($$(date +%H:%M)): $(signoff_group_$*)"
+	@$(SUBMAKE) -j$(words $(signoff_group_$*)) --output-sync=line $(addprefix signoff-chain-,$(signoff_group_$*))
+
+signoff: $(SIGNOFF_GROUP_TARGETS)
 	@for step in $(SIGNOFF_ORDER); do \
 	  printf '%-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.result 2>/dev/null || echo 'no result')"; \
 	done > $(SIGNOFF_STEPS)/summary.txt

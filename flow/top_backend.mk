@@ -9,10 +9,8 @@ LANE_INSERTION_FILE ?= $(LANE)/clock_insertion.txt
 TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE) \
   LANE_VIEW_INSERTION=$(LANE_VIEW_INSERTION)
 
-# The top's detailed routes take most of its build (101 minutes on 6 threads, record r19), so the
-# routing sessions get 12 of the machine's 15 cores, also a fixed count.
-ROUTE_THREADS := 12
-TOP_ROUTE_OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
+# The top's routing sessions run on ROUTE_THREADS (Makefile)
+TOP_ROUTE_OPENROAD := $(ROUTE_OPENROAD)
 
 .PHONY: cts-top route-top eco-top final-top
 cts-top: $(TOP)/6_cts.odb
@@ -29,7 +27,7 @@ $(TOP)/6_cts.odb: $(TOP)/6_cts.hash
 
 # Routing
 $(TOP)/7_route.hash: $(TOP)/6_cts.odb $(TOP_SDC) flow/scripts/top_route.tcl FORCE
-	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+	$(call update-hash,$(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(ROUTE_THREADS))
 
 $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
@@ -37,7 +35,7 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 # Slew, setup and hold ECO on the routed database
 # Extraction, repair and the detailed route, each in a session of its own
 $(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/port_reference.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
-	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER))
+	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(ROUTE_THREADS))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
