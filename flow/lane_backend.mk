@@ -21,9 +21,11 @@ $(LANE)/6_cts.odb: $(LANE)/6_cts.hash
 $(LANE)/7_route.hash: $(LANE)/6_cts.odb flow/scripts/lane_route.tcl FORCE
 	$(call update-hash,$(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(ROUTE_THREADS))
 
-# The sessions that route run on ROUTE_THREADS (Makefile)
+# The sessions that route run on ROUTE_THREADS (Makefile). The setting is private, since a
+# target-specific variable reaches the prerequisites that the target builds, and placement and
+# the tree stage stay on THREADS.
 $(LANE)/7_route.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
-$(LANE)/7_route.odb: OPENROAD = $(ROUTE_OPENROAD)
+$(LANE)/7_route.odb: private OPENROAD = $(ROUTE_OPENROAD)
 $(LANE)/7_route.odb: $(LANE)/7_route.hash
 	$(call run-stage,lane_route.tcl)
 
@@ -34,7 +36,7 @@ $(LANE)/7_eco.hash: $(LANE)/7_route.odb $(LANE_SDC) flow/scripts/lane_eco.tcl fl
 	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(ROUTE_THREADS))
 
 $(LANE)/7_eco.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
-$(LANE)/7_eco.odb: OPENROAD = $(ROUTE_OPENROAD)
+$(LANE)/7_eco.odb: private OPENROAD = $(ROUTE_OPENROAD)
 $(LANE)/7_eco.odb: $(LANE)/7_eco.hash
 	@$(LANE_ENV) $(OPENROAD) flow/scripts/lane_eco.tcl > $(LANE)/7_eco_extract.log 2>&1 || { tail -30 $(LANE)/7_eco_extract.log; exit 1; }
 	$(call run-stage,lane_eco_apply.tcl)
