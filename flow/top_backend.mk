@@ -33,7 +33,9 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
 # Slew, setup and hold ECO on the routed database
-# Extraction, repair and the detailed route, each in a session of its own
+# Extraction, repair and the detailed route, each in a session of its own. The route writes
+# 7_eco_routed.odb and the threshold swaps 7_eco.odb, so that a failed swap session leaves the
+# routed database (one was lost with 7_eco.odb, record r24).
 $(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/port_reference.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(ROUTE_THREADS))
 

@@ -7,9 +7,29 @@
 # Sourced ahead of read_sdc, in a session whose wires are already read, this file gives each -min
 # port delay the register of the fast corner and each -max delay that of the slow corner, as
 # sign-off's FF and SS runs have them. A delay without -reference_pin passes unchanged.
+# A session that sets ::port_hold_allowance (in the SDC's unit) before sourcing the file gets the
+# -min delay of each port that matches ::port_hold_allowance_ports (glob patterns, every port
+# unless set) that much lower, so that hold there is repaired with that much more margin than the
+# rest: the top's ECO, whose detailed route from the guides made the long net from scan_in[16]
+# 11.5 ps faster (record r24).
 namespace eval ::port_reference {
   variable chosen {}
   variable corner_of [dict create -min fast -max slow]
+  variable allowance [expr {[info exists ::port_hold_allowance] ? $::port_hold_allowance : 0}]
+  variable allowance_ports [expr {[info exists ::port_hold_allowance_ports] ? $::port_hold_allowance_ports : "*"}]
+  if {$allowance != 0} {
+    puts "port_reference: the -min delays of the ports $allowance_ports $allowance lower, for hold repair"
+  }
+
+  proc allowed {port} {
+    variable allowance_ports
+    foreach pattern $allowance_ports {
+      if {[string match $pattern [get_full_name $port]]} {
+        return 1
+      }
+    }
+    return 0
+  }
 
   # The clock pin nearest the mean arrival of its clock at a corner, ties by name, as at_mean_arrival
   # ranks them with one corner loaded
@@ -44,6 +64,8 @@ namespace eval ::port_reference {
   # corner's register and -add_delay, so that the two sides of a port stay apart
   proc delay {command args} {
     variable corner_of
+    variable allowance
+    variable allowance_ports
     set at [lsearch -exact $args -reference_pin]
     if {$at < 0} {
       return [::port_reference::real_$command {*}$args]
@@ -61,9 +83,32 @@ namespace eval ::port_reference {
     foreach flag {-min -max -add_delay} {
       set rest [lsearch -all -inline -not -exact $rest $flag]
     }
+    # The delay is the one number among the words left, the clock's name aside
+    set rest [lreplace $rest [lsearch -exact $rest -clock] [lsearch -exact $rest -clock]+1]
+    set numbers [lsearch -all -regexp $rest {^-?[0-9.]+(e-?[0-9]+)?$}]
+    if {[llength $numbers] != 1} {
+      error "port_reference: no single delay in $command $args"
+    }
+    set value_at [lindex $numbers 0]
+    set value [lindex $rest $value_at]
+    set objects [lsearch -all -inline -not -regexp [lreplace $rest $value_at $value_at] {^-}]
+    if {[llength $objects] != 1} {
+      error "port_reference: no single port list in $command $args"
+    }
+    set flags [lsearch -all -inline -regexp [lreplace $rest $value_at $value_at] {^-}]
+    set ports [lindex $objects 0]
     foreach side $sides {
       set pin [register $clock [dict get $corner_of $side]]
-      ::port_reference::real_$command -reference_pin $pin $side -add_delay {*}$rest
+      set calls [list $value $ports]
+      if {$side eq "-min" && $allowance != 0} {
+        set calls [list $value [lmap port $ports { if {![allowed $port]} { set port } else continue }] \
+          [expr {$value - $allowance}] [lmap port $ports { if {[allowed $port]} { set port } else continue }]]
+      }
+      foreach {delay some} $calls {
+        if {[llength $some]} {
+          ::port_reference::real_$command -clock $clock -reference_pin $pin $side -add_delay {*}$flags $delay $some
+        }
+      }
     }
   }
 }

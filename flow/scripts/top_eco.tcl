@@ -3,7 +3,7 @@
 # default), or the ECO's own after its detailed route (vt), for the threshold swaps.
 set top_dir $::env(TOP_DIR)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "route"}]
-set sources [dict create route [list 7_route.odb 7_eco_routed.spef] vt [list 7_eco.odb 7_eco_vt.spef]]
+set sources [dict create route [list 7_route.odb 7_eco_routed.spef] vt [list 7_eco_routed.odb 7_eco_vt.spef]]
 if {![dict exists $sources $step]} {
   error "top_eco: no extraction step $step"
 }

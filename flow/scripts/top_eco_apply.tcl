@@ -17,6 +17,15 @@ set ::clock_tree_built 1
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/7_eco_routed.spef
 }
+# Hold at the scan ports is repaired 8 ps beyond the margin of the rest: the detailed route from
+# the guides made the path from scan_in[16] 11.5 ps faster and missed hold by 6.5 ps there, the one
+# miss of that build (record r24). The scan nets from the west pins to the chains' ends are the
+# die's longest. The same allowance on every port added 449 more delay cells around the fiber and
+# AXI4 inputs, and a setup path from the reset register into a clock gate lost 32 ps more in the
+# route (record r24). This session's reports read scan port hold 8 ps low; the later sessions and
+# sign-off have no allowance.
+set ::port_hold_allowance 8
+set ::port_hold_allowance_ports {scan_in* scan_out*}
 source flow/scripts/port_reference.tcl
 read_sdc $::env(TOP_SDC)
 foreach corner {slow fast} {

@@ -30,4 +30,4 @@ if {[file exists $top_dir/7_eco_drc.rpt]} {
 }
 puts [format "top_eco: detailed route from the guides, %d DRC markers, %d s" $markers [expr {[clock seconds] - $start}]]
 
-write_db $top_dir/7_eco.odb
+write_db $top_dir/7_eco_routed.odb

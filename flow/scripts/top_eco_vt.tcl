@@ -6,7 +6,7 @@
 # into the output queues missed setup by 2.8 ps after the ECO's route, behind a clock 92 ps later
 # than their capture (record r22).
 set top_dir $::env(TOP_DIR)
-read_db $top_dir/7_eco.odb
+read_db $top_dir/7_eco_routed.odb
 source $::env(KIT_DIR)/liberty_suppressions.tcl
 
 define_corners slow fast
@@ -52,6 +52,9 @@ for {set pass 0} {$pass < 6} {incr pass} {
     break
   }
   set hold_before [worst_hold]
+  # Every path is read before any cell is swapped: a swap rebuilds the timing graph under the path
+  # ends found before it, and reading one of them after a swap stopped OpenSTA in Path::prevArc
+  # (record r24).
   set changes {}
   foreach end $ends {
     foreach point [get_property $end points] {
@@ -70,8 +73,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
         continue
       }
       dict set changes $name $master
-      replace_cell $inst $twin
     }
+  }
+  dict for {name master} $changes {
+    replace_cell [sta::find_instance $name] [string range $master 0 end-1]L
   }
   if {![dict size $changes]} {
     puts "top_eco_vt: no regular-threshold cell left on the paths below the margin"
