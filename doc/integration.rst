@@ -60,7 +60,12 @@ the cells behind them. The chip must keep the slew at the block's inputs within 
 
 The SDC files set their port budgets against the registers' mean clock arrival with
 ``at_mean_arrival``, which they load from the sign-off installation. A chip timing run must
-provide that procedure or replace those budgets with fixed latencies.
+provide that procedure or replace those budgets with fixed latencies. The procedure takes the
+register nearest the mean, and with several corners in one session it takes one register for all
+of them, where sign-off times each corner alone. On the top of record r23 that choice put the
+fast corner's hold at the AXI4 inputs 7.7 ps better than sign-off's (record r24). Time each corner
+in a session of its own, read the parasitics before the SDC, or give each corner its own register
+as the flow's ``flow/scripts/port_reference.tcl`` does.
 
 The views below were written with ``make views`` from the final databases of the build that
 sign-off passed at both levels (the lane in record r20, the top in record r23), and read back.

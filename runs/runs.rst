@@ -56,6 +56,10 @@ r23     ssu_top     tree stage *16    -27.9       -27.9        +3.9 FF   \-     
 r23     ssu_top     global route *16  -57.7       -187.8       +1.9 FF   0            \-        497.2 x 249.5             25,666 / \-
 r23     ssu_top     routed *16        -36.6       -71.3        -22.3 FF  0            0         497.2 x 249.5             25,666 / \-
 r23     ssu_top     ECO final *16     +3.4        0            +3.8 FF   0            0         497.2 x 249.5             25,666 / 32,868
+r24     ssu_lane    sign-off *17      +31.0       0            +4.5 FF   0            0         85.6 x 162.3              20,301 / 22,166
+r24     ssu_top     ECO final *18     +11.1       0            -6.5 FF   0            0         497.2 x 249.5             25,666 / 32,938
+r24     ssu_top     sign-off *18      +11.1       0            -6.5 FF   0            not run   497.2 x 249.5             25,666 / 32,938
+r24     ssu_top     ECO final *19     -21.8       -21.8        +3.6 FF   0            0         497.2 x 249.5             25,666 / 33,368
 ======  ==========  ================  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -69,7 +73,8 @@ route and the clock-gate trials, record r21 the ECO routed from its guides, its 
 top rebuilt with its clock gates' groups on the register mean, record r22 the lane edge
 rebalanced on the extracted wires, the whole sign-off run of the top and its threshold swaps,
 record r23 the top's ``SIGNOFF PASS``, a clean build that stopped in the lane's ECO and the
-lane's ECO routed from its guides.
+lane's ECO routed from its guides, record r24 the port delays at each corner's register, the
+port hold allowance and the first clean run of ``make signoff`` in groups.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -110,3 +115,12 @@ gives the lane's route after its repair at global route (record r23).
 \*16 the top rebuilt on that lane, with lane models that carry the input slew limit (commit
 0ba6fdc), through its ECO; the routed row is the ECO's own extraction, the final row the final
 stage's (record r23).
+
+\*17 the lane of the clean run of commit 42ba33a, its routes on 14 threads (record r24).
+
+\*18 the top's ECO of commit 38999bf (port delays at each corner's register) on the clean
+clone's routed top of record r23; the sign-off row is its timing and electrical checks alone
+(record r24).
+
+\*19 the same ECO with an 8 ps hold allowance on every port, the final stage's figures
+(record r24).

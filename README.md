@@ -14,23 +14,30 @@ along the north edge, the B store on the west edge, the logic below and all sign
 south edge.
 
 The design is **not signed off**. The lane is: `signoff run signoff/ssu_lane.toml` gave
-`SIGNOFF PASS` on the lane of record r20 (commit 861e75c) and again on a lane built from a clean
-clone through the lane's new ECO (record r23). The top's whole sign-off run gave `SIGNOFF PASS` on
-the top of record r22 (record r23), but the lane's timing models that it read had no slew limit on
-their input pins. With the limit, which the models now carry (commit 0ba6fdc), the same database
-fails the slew check on 721 lane input pins at SS (worst 650.5 ps against 320), which no stage of
-the top had repaired. That miss stands in `signoff/pending` until a top built on models with the
-limit passes (record r23). No `make signoff` from a clean checkout has passed: the one on commit
-f766bc1 stopped in the lane's ECO (record r23), which now routes every signal net from its guides
-(commit 6673ac6). RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze). Release 1.0 waits
-for a clean `make signoff` that passes at both levels.
+`SIGNOFF PASS` on the lane of record r20 (commit 861e75c), on a lane built from a clean clone
+through the lane's new ECO (record r23), and in the clean `make signoff` of commit 42ba33a
+(record r24). The top is not: its last whole sign-off run that passed (record r23) read lane
+models without an input slew limit. The top rebuilt on models with the limit has no pin over a
+slew limit, and its flow now reads the ports as sign-off does (commit 38999bf, record r24), but
+each ECO tried on it since has left one timing miss: hold -6.5 ps at FF on the scan input
+`scan_in[16]` after the ECO's route from the guides made that net 11.5 ps faster (sign-off's
+timing checks), or, with an 8 ps hold allowance on every port, setup -21.8 ps at SS from the reset
+register into a clock gate (final stage). The flow now carries that allowance on the scan ports
+alone; its routed ECO held hold (+3.8 ps at FF) with setup at -14.5 ps before the threshold swaps,
+whose session then stopped in OpenSTA and has since been fixed (record r24). No `make signoff`
+from a clean checkout has passed: the one on commit 42ba33a passed the lane and was stopped in the
+top's detailed route (record r24). RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze).
+Release 1.0 waits for a clean `make signoff` that passes at both levels.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run of record r20 (commit 861e75c), top figures from
-the top's whole sign-off run of record r23 on the checkout of commit f766bc1, which read the lane's
-models without an input slew limit, and flat timing and the IR sum from both runs. Bench figures
-are the same at both levels. No figure below comes from a clean `make signoff`.
+Lane figures come from the lane's sign-off run of record r20 (commit 861e75c), whose setup and
+hold the clean runs of records r23 and r24 bettered (+31.0 ps and +4.5 ps). Top timing and slew
+come from sign-off's timing and electrical checks on the top of record r24 (commit 38999bf on the
+clean clone's routed top of record r23), flat timing from that run and the lane's of record r23,
+and the other top figures and the IR sum from the top's whole sign-off run of record r23 on the
+checkout of commit f766bc1, whose lane models had no input slew limit. Bench figures are the same
+at both levels. No figure below comes from a clean `make signoff`.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -38,9 +45,9 @@ are the same at both levels. No figure below comes from a clean `make signoff`.
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | setup +5.3 ps SS, hold +6.7 ps SS, +7.3 ps TT, +0.3 ps FF, both modes (sign-off, extracted) | met on the database of record r22 |
-| flat timing across the levels | closed | func slow setup +5.31 ps, hold +6.72 ps; func fast hold +0.31 ps; shift passes; but 724 pins over the slew limit at the slow corner, the lanes' input cells | **open** (`signoff/pending`) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: none over on its own cells (worst 313.7 ps), but 721 lane input pins over 320 ps at SS, worst 650.5 ps, once the lane's models carry the limit | **open** (`signoff/pending`) |
+| setup and hold, top | closed | setup +11.1 ps SS; hold -6.5 ps FF at `scan_in[16]`, both modes (sign-off's timing checks, record r24) | **open** |
+| flat timing across the levels | closed | slow corner passes in both modes (func setup +5.25 ps, hold +7.18 ps); fast corner hold -5.02 ps at `scan_in[16]`, both modes; no pin over the slew limit | **open** (`signoff/pending`) |
+| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: none over, the lanes' 1,672 input pins with their 320 ps limit included (record r24) | met on the top of record r24 |
 | clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top 49.2 ps, 36.8 ps | met |
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases of record r21; the top of record r22 has no SLVT cell either) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
@@ -72,29 +79,38 @@ routed from its guides (its clean-clone lane passes sign-off). The hand-off view
 the port budgets as the top's slow model reads them (`make port-timing`), the pin order and
 release kit scripts as hand-off items, the bump pattern, power and IR drop.
 
+Closed in record r24: the slew at the lanes' input pins (no pin over a limit on the rebuilt top,
+the pending row removed), the flow's reading of port hold (each corner's register, equal to
+sign-off's to 0.1 ps), and `make signoff` in groups with the routing sessions on 14 threads.
+
 Open:
 
-- The slew at the lanes' input pins (`signoff/pending`, record r23): 721 pins over 320 ps at SS on
-  the top of record r22, unseen until the lane's models carried the limit. Flat timing, which now
-  checks slew limits too, fails on the same pins (724 at the slow corner) with setup and hold met.
-  A top rebuilt on the clean clone's lane with those models routed with no marker, and through its
-  ECO and final stage sign-off's timing checks passed electrical (no pin over a slew limit) and
-  setup (+3.4 ps), and missed hold by 1.8 ps at FF on two AXI4 data inputs into the crossing FIFO,
-  which the flow read 5 ps better (record r23).
-- One `make signoff` from a clean checkout at both levels, and release 1.0 from it. The run on
-  commit f766bc1 stopped in the lane's ECO on DRT-1231 (record r23); the fix, a detailed route of
-  every signal net from the guides, has been tried on that run's routed lane (record r23) but no
-  clean run has followed. With it the clean run takes about 6 hours on this machine.
-- The lane's tree stage does not repeat exactly at its fixed thread count (record r23), so a clean
-  build is a new layout and must pass on its own margins. The top's worst hold is +0.3 ps at FF
-  (an AXI4 input into the crossing FIFO) and its worst setup +5.3 ps at SS.
+- The top's timing after its ECO (record r24). The ECO's detailed route from the guides gives
+  every net another route, so hold repaired on the first route's wires can move: the scan input
+  `scan_in[16]` lost 11.5 ps and missed by 6.5 ps at FF. An 8 ps allowance on every port held
+  hold but added 449 delay cells and left setup at -21.8 ps from the reset register into a clock
+  gate; the allowance on the scan ports alone held hold (+3.8 ps) with setup at -14.5 ps before
+  the threshold swaps, whose session then stopped in OpenSTA (now fixed) and lost that database.
+  Flat timing fails on the same scan input (-5.02 ps, `signoff/pending`).
+- One `make signoff` from a clean checkout at both levels, and release 1.0 from it. The one on
+  commit 42ba33a ran in groups (lane to GDS 75 minutes, lane views and sign-off 6 minutes, the
+  top to its tree stage 27 more) and was stopped in the top's detailed route, since the pending
+  row for the lanes' input slew, which it still carried, would have failed sign-off once the slew
+  was met (record r24). A whole clean run is expected to take 5 to 5.5 hours.
+- The ECO's route from the guides takes as long as the first route (51 to 76 minutes at the top),
+  because routing only the changed nets stopped on pins without access points (DRT-1231) that
+  the ECO had not touched (records r18, r20, r23); the cause is not found.
+- The lane's tree stage did not repeat exactly at its fixed thread count in record r23, so a
+  clean build can be a new layout and must pass on its own margins; in record r24 it repeated the
+  figures of record r23.
 - The tree stage still balances the lanes against their insertion measured behind the lane SDC's
   port driver (306.1 ps at SS against 254.3 ps in the views), and the global route times the lanes
   with that added latency; the ECO corrects both, with two buffers at the register trees' head.
-- The reset register leads the worst setup paths by 3 ps over the output queues' own select logic
-  (record r23); we left the reset as it is.
-- A hold margin of 10 ps in the top's ECO, tried in record r23, raised the worst hold at FF only
-  from +0.3 to +1.8 ps for 277 more delay cells and one slew miss, and was not taken.
+- The reset register's path into the output queues' clock gates is the worst setup path after the
+  ECO's route (records r23, r24); we left the reset as it is.
+- The lane's ECO still reads its SDC before its wires and with both corners, so its port delays
+  count from one register for both; no lane port path is among the lane's five worst hold paths
+  in sign-off (record r24).
 
 ## Building and testing
 
@@ -121,8 +137,12 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 
 A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage runs on a fixed
 thread count, because repair and the detailed router give other results at another count (record
-r16): 6 threads, and 12 for the top's routing sessions. `NUM_CORES` (4 unless given) sets
-synthesis alone. `make signoff` takes about 6 hours on this machine.
+r16): 6 threads, and 14 for the sessions that route (`ROUTE_THREADS`: both levels' detailed
+routes and the lane's ECO). `NUM_CORES` (4 unless given) sets synthesis alone. `make signoff`
+runs its steps in five groups (record r24): the lane to GDS, the lane's views, the lane's
+sign-off beside the top's build, the top's sign-off beside the hand-off views and our own checks,
+and flat timing with the IR sum; `SIGNOFF_JOBS` sets the sign-off runs' jobs. Each step's log and
+result are in `build/checks/signoff_steps/`.
 
 ## Layout of the repository
 
