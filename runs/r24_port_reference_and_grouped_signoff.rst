@@ -41,7 +41,7 @@ slow and fast, wires first, ``port_reference.tcl``     ``u_fill_cdc.g_entry[4].v
 The first equals sign-off. The top's ECO, its threshold swaps and its final report read the SDC
 before any wires, and with both corners loaded ``at_mean_arrival`` takes one register for both,
 the one nearest the mean at the worse of the two. That register's fast arrival was 7.7 ps later
-than sign-off's choice, and hold repair left the inputs 7.7 ps short of its own margin.
+than sign-off's choice, so hold repair judged those inputs 7.7 ps better than sign-off does.
 
 ``flow/scripts/port_reference.tcl``, sourced ahead of ``read_sdc`` in a session whose wires are
 read, gives each ``-min`` port delay the register nearest the fast corner's mean and each
@@ -53,7 +53,8 @@ on that final database::
     port_reference: noc_clk at the slow corner counts from u_fill_cdc.g_entry[5].value[170]$_DFF_P_/CLK, 0.00 ps off its mean of 347.7 ps
     port_reference: noc_clk at the fast corner counts from u_fill_cdc.g_entry[4].value[173]$_DFF_P_/CLK, 0.01 ps off its mean of 208.6 ps
 
-The four registers are the ones in sign-off's SS and FF runs of that database, and the session
+The four registers are those of sign-off's SS and FF runs of that database (their SDCs as the
+runs wrote them back, ``effective.sdc``), and the session
 read setup +3.37 ps at the slow corner and hold -1.76 ps at the fast one, sign-off's two figures.
 The top's ECO (``top_eco_apply.tcl``), its threshold swaps (``top_eco_vt.tcl``) and its final
 report (``top_final.tcl``) now read the wires first, then the SDC through this file, then the
