@@ -31,34 +31,63 @@ proc lane_edge_errors {} {
   return $errors
 }
 
-# One BUFx12 ahead of the first buffer of the register delay chain
+# The register side of the clk port's net: the head of the tree stage's delay chain, or, where
+# the tree stage chose no chain, every load of the port's net but the lane trunk
+proc register_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {![string match clkbuf_lane_trunk_* [[$iterm getInst] getName]]} {
+      lappend roots $iterm
+    }
+  }
+  if {![llength $roots]} {
+    error "top_eco: the clk port drives nothing but the lane trunk"
+  }
+  return $roots
+}
+
+# One BUFx12 next to the clk port, ahead of the register side
 proc add_register_delay {index} {
   set block [ord::get_db_block]
-  set head [$block findInst clkbuf_core_delay_0]
-  set input [$head findITerm A]
-  set source [$input getNet]
-  lassign [$head getLocation] x y
+  set roots [register_roots]
+  set source [[lindex $roots 0] getNet]
+  set port_box [[$block findBTerm clk] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_core_delay_eco_$index]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {[$port_box xMax] + $dbu}] [expr {[$port_box yCenter] + $dbu}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_core_delay_eco_$index]
   $net setSigType CLOCK
-  $input disconnect
+  foreach iterm $roots {
+    $iterm disconnect
+  }
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
-  $input connect $net
+  foreach iterm $roots {
+    $iterm connect $net
+  }
   return $buffer
 }
 
 proc remove_register_delay {buffer} {
   set block [ord::get_db_block]
-  set input [[$block findInst clkbuf_core_delay_0] findITerm A]
   set source [[$buffer findITerm A] getNet]
-  set net [$input getNet]
-  $input disconnect
+  set net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] ne [$buffer getName]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
-  $input connect $source
+  foreach iterm $loads {
+    $iterm connect $source
+  }
 }
 
 set insertion_file [open $::env(LANE_VIEW_INSERTION)]
@@ -72,9 +101,6 @@ foreach corner {slow fast} {
   }
 }
 
-if {[[ord::get_db_block] findInst clkbuf_core_delay_0] eq "NULL"} {
-  error "top_eco: the register trees have no delay chain at the port to extend"
-}
 lassign [lane_edge_errors] slow_error fast_error
 puts [format "top_eco: lanes %.1f ps (slow) and %.1f ps (fast) off the register mean's lead" $slow_error $fast_error]
 set clock_buffers 0
