@@ -13,48 +13,42 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is **not signed off**. The lane is: `signoff run signoff/ssu_lane.toml` gave
-`SIGNOFF PASS` on the lane of record r20 (commit 861e75c), on a lane built from a clean clone
-through the lane's new ECO (record r23), and in the clean `make signoff` of commit 42ba33a
-(record r24). The top is not: its last whole sign-off run that passed (record r23) read lane
-models without an input slew limit. The top rebuilt on models with the limit has no pin over a
-slew limit, and its flow now reads the ports as sign-off does (commit 38999bf, record r24), but
-each ECO tried on it since has left one timing miss: hold -6.5 ps at FF on the scan input
-`scan_in[16]` after the ECO's route from the guides made that net 11.5 ps faster (sign-off's
-timing checks), or, with an 8 ps hold allowance on every port, setup -21.8 ps at SS from the reset
-register into a clock gate (final stage). The flow now carries that allowance on the scan ports
-alone; its routed ECO held hold (+3.8 ps at FF) with setup at -14.5 ps before the threshold swaps,
-whose session then stopped in OpenSTA and has since been fixed (record r24). No `make signoff`
-from a clean checkout has passed: the one on commit 42ba33a passed the lane and was stopped in the
-top's detailed route (record r24). RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze).
-Release 1.0 waits for a clean `make signoff` that passes at both levels.
+The design is signed off at both levels. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL
+freeze).
+
+## Release
+
+Release 1.0 is commit 65f693a (tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` on a clean
+clone gave `SIGNOFF PASS` at `ssu_lane` and at `ssu_top`, and all 19 of its steps passed, our own
+checks among them (record r25). The run began on commit 7380166, whose top ECO stopped at the
+lane edge. The clone was then updated to commit 65f693a, which changes that one ECO script, and
+`make signoff` ran on in it: every stage before the top's ECO hashed alike and was kept, and the
+top's ECO, final stage, both sign-off runs, the views and our own checks were built by commit
+65f693a. No uninterrupted clean run of commit 65f693a has been made.
 
 ## Targets and results
 
-Lane figures come from the lane's sign-off run of record r20 (commit 861e75c), whose setup and
-hold the clean runs of records r23 and r24 bettered (+31.0 ps and +4.5 ps). Top timing and slew
-come from sign-off's timing and electrical checks on the top of record r24 (commit 38999bf on the
-clean clone's routed top of record r23), flat timing from that run and the lane's of record r23,
-and the other top figures and the IR sum from the top's whole sign-off run of record r23 on the
-checkout of commit f766bc1, whose lane models had no input slew limit. Bench figures are the same
-at both levels. No figure below comes from a clean `make signoff`.
+Every figure below comes from the `make signoff` run of release 1.0 (commit 65f693a, record
+r25): the lane's and the top's whole sign-off runs, flat timing and the IR sum on those runs, and
+our own checks on the final databases. The utilization and channel rows are the frozen
+floorplan's, which the run's floorplan checks passed. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | throughput, beats per 1000 cycles | at least 1000 | 1000 (bench, workload run; gate level too) | met |
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
-| setup and hold, both modes, SS and FF, lane | closed | setup +19.5 ps, hold +4.7 ps (sign-off, extracted) | met, signed off |
-| setup and hold, top | closed | setup +11.1 ps SS; hold -6.5 ps FF at `scan_in[16]`, both modes (sign-off's timing checks, record r24) | **open** |
-| flat timing across the levels | closed | slow corner passes in both modes (func setup +5.25 ps, hold +7.18 ps); fast corner hold -5.02 ps at `scan_in[16]`, both modes; no pin over the slew limit | **open** (`signoff/pending`) |
-| slew, capacitance, fanout | within Liberty and SDC | lane: none over; top: none over, the lanes' 1,672 input pins with their 320 ps limit included (record r24) | met on the top of record r24 |
-| clock slew and port skew | 60 ps, 50 ps | lane 34.3 ps, 10.5 ps; top 49.2 ps, 36.8 ps | met |
-| SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%, final databases of record r21; the top of record r22 has no SLVT cell either) | met |
+| setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met |
+| setup and hold, both modes, SS and FF, top | closed | setup +3.3 ps, hold +3.3 ps (sign-off, extracted) | met |
+| flat timing across the levels | closed | both modes at both corners pass: func setup +3.29 ps (slow), hold +3.33 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
+| slew, capacitance, fanout | within Liberty and SDC | none over at either level (sign-off's electrical checks), the lanes' input pins with their 320 ps limit included | met |
+| clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.0 ps, 45.9 ps | met |
+| SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.306% VDD, 1.162% VSS (lanes' power counted); sum 1.637% VDD, 1.431% VSS (`make check-ir-sum`) | met |
-| cells as placed, whole unit | about 108,000 | 110,923 (4 x 20,547 + 28,735, +2.7%, placement stages) | met |
-| no 256x128 macro | none in any netlist or database | none in 31 netlists, DEFs and databases (`make check-256x128`) or in the hand-off views | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.991% VDD, 0.941% VSS (lanes' power counted); sum 1.322% VDD, 1.211% VSS (`make check-ir-sum`) | met |
+| cells as placed, whole unit | about 108,000 | 111,488 (4 x 20,547 + 29,300, +3.2%, placement stages) | met |
+| no 256x128 macro | none in any netlist or database | none in 26 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
@@ -64,53 +58,28 @@ Closed: the interface specification, the plan with floorplan, clocking, bump pat
 freeze (`doc/plan.rst`), the review table, the verification notes, the rebanking note
 (`doc/rebanking.rst`), the RTL of both levels, the reference model and the twelve-run testbench
 (passing from random starts and at gate level), the release kit, constraints for both modes, both
-levels from synthesis to a routed GDS, the lane with its views for the top, our own checks
-(four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn macro,
-and the scripts for flat timing across the levels and the IR drop sum per rail, each seen to fail
-on a bad input), `make signoff`, and coverage in CI.
+levels from synthesis to a routed GDS with their ECOs, sign-off of both levels, flat timing and
+the IR sum, the hand-off views (`make views`), the integration notes (`doc/integration.rst`), our
+own checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline,
+withdrawn macro, flat timing and the IR drop sum, each seen to fail on a bad input), `make signoff`
+in groups, and coverage in CI. `signoff/pending` is empty.
 
-Closed in records r19 to r23: the lane's sign-off, the cap on the top's hold repair at the tree,
-the top's tree stage split by step, the sliver vias of the top's grid, the top's clock slew and
-port skew, the ECO's detailed route from the guides, the levels check, the four mutant survivors
-of the draw with seed 2, the top's hold across the lane edge, the slew and capacitance of its own
-cells, its setup (threshold swaps on the reset register's path), and in record r23 the lane's ECO
-routed from its guides (its clean-clone lane passes sign-off). The hand-off views of both levels
-(`make views`) are built and read back, and the integration notes (`doc/integration.rst`) give
-the port budgets as the top's slow model reads them (`make port-timing`), the pin order and
-release kit scripts as hand-off items, the bump pattern, power and IR drop.
+Open, none of which the sign-off or the targets need:
 
-Closed in record r24: the slew at the lanes' input pins (no pin over a limit on the rebuilt top,
-the pending row removed), the flow's reading of port hold (each corner's register, equal to
-sign-off's to 0.1 ps), and `make signoff` in groups with the routing sessions on 14 threads.
-
-Open:
-
-- The top's timing after its ECO (record r24). The ECO's detailed route from the guides gives
-  every net another route, so hold repaired on the first route's wires can move: the scan input
-  `scan_in[16]` lost 11.5 ps and missed by 6.5 ps at FF. An 8 ps allowance on every port held
-  hold but added 449 delay cells and left setup at -21.8 ps from the reset register into a clock
-  gate; the allowance on the scan ports alone held hold (+3.8 ps) with setup at -14.5 ps before
-  the threshold swaps, whose session then stopped in OpenSTA (now fixed) and lost that database.
-  Flat timing fails on the same scan input (-5.02 ps, `signoff/pending`).
-- One `make signoff` from a clean checkout at both levels, and release 1.0 from it. The one on
-  commit 42ba33a ran in groups (lane to GDS 75 minutes, lane views and sign-off 6 minutes, the
-  top to its tree stage 27 more) and was stopped in the top's detailed route, since the pending
-  row for the lanes' input slew, which it still carried, would have failed sign-off once the slew
-  was met (record r24). A whole clean run is expected to take 5 to 5.5 hours.
-- The ECO's route from the guides takes as long as the first route (51 to 76 minutes at the top),
-  because routing only the changed nets stopped on pins without access points (DRT-1231) that
-  the ECO had not touched (records r18, r20, r23); the cause is not found.
-- The lane's tree stage did not repeat exactly at its fixed thread count in record r23, so a
-  clean build can be a new layout and must pass on its own margins; in record r24 it repeated the
-  figures of record r23.
-- The tree stage still balances the lanes against their insertion measured behind the lane SDC's
-  port driver (306.1 ps at SS against 254.3 ps in the views), and the global route times the lanes
-  with that added latency; the ECO corrects both, with two buffers at the register trees' head.
-- The reset register's path into the output queues' clock gates is the worst setup path after the
-  ECO's route (records r23, r24); we left the reset as it is.
+- The ECO's route from the guides takes as long as the first route (53 minutes at the top in
+  record r25), because routing only the changed nets stopped on pins without access points
+  (DRT-1231) that the ECO had not touched (records r18, r20, r23); the cause is not found.
+- The lane's tree stage does not repeat exactly at its fixed thread count (records r23, r25), so a
+  clean build is a layout of its own and passes on its own margins. The top's tree stage chooses
+  its register delay chain from the lane that it gets, and in record r25 chose none.
+- The tree stage balances the lanes against their insertion measured behind the lane SDC's port
+  driver, and the global route times the lanes with that added latency; the ECO corrects both
+  with buffers at the register trees' head (three in record r25).
+- The reset register's path into the output queues' clock gates is among the worst setup paths
+  after the ECO's route (records r23, r24); we left the reset as it is.
 - The lane's ECO still reads its SDC before its wires and with both corners, so its port delays
   count from one register for both; no lane port path is among the lane's five worst hold paths
-  in sign-off (record r24).
+  in sign-off.
 
 ## Building and testing
 
