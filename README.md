@@ -66,6 +66,12 @@ in groups, and coverage in CI. `signoff/pending` is empty.
 
 Open, none of which the sign-off or the targets need:
 
+- An uninterrupted `make signoff` of commit 65f693a from a clean clone. The release run was
+  resumed once (above), and its top holds setup and hold by 3.3 ps each, so a new clean build,
+  whose lane can come out as another layout, must pass on its own margins.
+- The figures in `doc/integration.rst` (port timing from the slow model, power, IR shares) come
+  from the builds of records r23 and r24 and were not read again from the views of release 1.0.
+
 - The ECO's route from the guides takes as long as the first route (53 minutes at the top in
   record r25), because routing only the changed nets stopped on pins without access points
   (DRT-1231) that the ECO had not touched (records r18, r20, r23); the cause is not found.
