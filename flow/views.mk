@@ -146,3 +146,14 @@ $(PORT_TIMING): $(VIEWS)/ssu_top/ssu_top_slow.lib $(VIEWS)/ssu_top/work/clock_me
 
 .PHONY: port-timing
 port-timing: $(PORT_TIMING)
+
+# Pins, arcs, clock-to-output ranges and instance counts of every view, for the integration notes
+VIEW_SUMMARY := $(VIEWS)/summary.txt
+
+$(VIEW_SUMMARY): views scripts/view_summary.py
+	python3 scripts/view_summary.py $(VIEWS) > $@.new
+	mv $@.new $@
+	cat $@
+
+.PHONY: view-summary
+view-summary: $(VIEW_SUMMARY)

@@ -104,6 +104,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
 | `make views`, `make views-lane`, `make views-top` | the hand-off views of each level under `build/views/`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF and the SDC of each mode |
 | `make port-timing` | the top's slow timing model against the port budgets, for the integration notes |
+| `make view-summary` | pins, arcs, clock-to-output ranges and instance counts of every hand-off view, for the integration notes |
 | `make cts-top`, `make route-top`, `make final-top` | the top's clock trees, routing and GDS |
 | `make signoff` | every level to GDS, both whole sign-off runs and our own checks (hours, outside CI) |
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
