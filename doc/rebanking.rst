@@ -94,8 +94,10 @@ level                       record  VDD / VSS        change
 ``ssu_top``, clean build    r17     1.351 / 1.161%   rebuilt from a clean checkout
 both levels, sum per rail   r17     1.681 / 1.431%   within the 2%
 ``ssu_lane``                r20     0.330 / 0.270%   the signed-off lane
-``ssu_top``                 r23     1.306 / 1.162%   the signed-off top
-both levels, sum per rail   r23     1.637 / 1.431%   within the 2%
+``ssu_top``                 r23     1.306 / 1.162%   the top of record r23
+``ssu_lane``                r25     0.330 / 0.270%   release 1.0
+``ssu_top``                 r25     0.991 / 0.941%   release 1.0
+both levels, sum per rail   r25     1.322 / 1.211%   within the 2%
 ==========================  ======  ===============  ====================================
 
 One of the lane's first hot spots belonged to the dense tile. The VSS drop of the first run in
@@ -164,15 +166,14 @@ its script on the two synthesized netlists of the current build, on the lane's f
 and database, and on the lane's views (both netlists and the LEF), and it passed on all eight.
 ``make check-256x128-bad`` showed the check failing on a netlist that holds the macro.
 
-The same check runs in every whole sign-off run of the top. In the run of record r23, which
-signed the top off on the checkout of commit f766bc1 (whose RTL, model and testbench are those of
-commit 1bf204f), the ``latency`` run again timed 71 idle rows, all equal to the model, 26 of them
-in their first compare at 12 cycles, and 140 rows in trains, all as expected, and gave the figure
-``latency_cycles 12``. ``make check-256x128`` then passed on the 31 netlists, DEFs and databases
-of both levels in that build, the final ones among them, and a search of the top's hand-off views
-(both netlists, the LEF and the three Liberty models) found no ``fakeram_256x128``.
+The same check runs in every whole sign-off run of the top, and ``make signoff`` runs the
+withdrawn-macro check over the whole build once every level is final. In the ``make signoff`` run
+of release 1.0 (record r25, commit 65f693a, whose RTL is that of commit 4440fcb and whose model
+and testbench are those of commit 1bf204f), the ``latency`` run of the top's sign-off timed 71 idle rows, all equal to the model,
+26 of them in their first compare at 12 cycles, and 140 rows in trains, all as expected, and gave
+the figure ``latency_cycles 12``. The top's bench check passed 16 of 16 items. ``make
+check-256x128`` passed on the 32 netlists, DEFs and databases of both levels in that build, the
+final ones among them, and ``make view-summary`` found no ``fakeram_256x128`` in either level's
+netlists, LEF or Liberty models.
 
-For the first version of this note, the gate-level bench, the sign-off runs and the mutants were
-not run, and ``make check-256x128`` was not run over the whole build while stages were still
-writing their databases. The IR figures are taken from the records named and were not measured
-again for this note.
+The IR figures above are taken from the records named and were not measured again for this note.
