@@ -65,6 +65,8 @@ r25     ssu_top     global route *20  -23.7       -187.6       +1.0 FF   0      
 r25     ssu_top     routed *21        -19.1       -90.4        -38.9 FF  0            0         497.2 x 249.5             25,666 / \-
 r25     ssu_top     ECO final *21     +3.3        0            +3.3 FF   0            0         497.2 x 249.5             25,666 / 33,130
 r25     ssu_top     sign-off *21      +3.3        0            +3.3 FF    0            0         497.2 x 249.5             25,666 / 33,130
+r26     ssu_lane    sign-off *22      +31.0       0            +4.5 FF   0            0         85.6 x 162.3              20,301 / 22,166
+r26     ssu_top     tree stage *22    -27.9       -27.9        +3.9 FF   \-           \-        497.2 x 249.5             25,666 / \-
 ======  ==========  ================  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -80,7 +82,8 @@ rebalanced on the extracted wires, the whole sign-off run of the top and its thr
 record r23 the top's ``SIGNOFF PASS``, a clean build that stopped in the lane's ECO and the
 lane's ECO routed from its guides, record r24 the port delays at each corner's register, the
 port hold allowance and the first clean run of ``make signoff`` in groups, record r25 the
-clean run of release 1.0, resumed at the top's ECO after the lane edge fix.
+clean run of release 1.0, resumed at the top's ECO after the lane edge fix, record r26 a clean
+run cut off in the top's route and the lane's tree stage traced to its last legalization.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -135,3 +138,6 @@ clone's routed top of record r23; the sign-off row is its timing and electrical 
 
 \*21 that clone updated to commit 65f693a and ``make signoff`` run on in it, the stages before the
 top's ECO kept; the sign-off row is the top's whole sign-off run of release 1.0 (record r25).
+
+\*22 ``make signoff`` on a clean clone of commit 599364d, cut off in the top's first detailed route
+when the machine was shut down (record r26).

@@ -76,7 +76,11 @@ Open, none of which the sign-off or the targets need:
   record r25), because routing only the changed nets stopped on pins without access points
   (DRT-1231) that the ECO had not touched (records r18, r20, r23); the cause is not found.
 - The lane's tree stage does not repeat exactly at its fixed thread count (records r23, r25), so a
-  clean build is a layout of its own and passes on its own margins. The top's tree stage chooses
+  clean build is a layout of its own and passes on its own margins. Every database up to hold
+  repair repeats, and the last legalization with its mirroring gives one of two results late in
+  the session but always the same one in a fresh session (record r26). Writing the database after
+  hold repair and finishing the stage in a session of its own would make it repeat; that change
+  rebuilds both levels and is not made. The top's tree stage chooses
   its register delay chain from the lane that it gets, and in record r25 chose none.
 - The tree stage balances the lanes against their insertion measured behind the lane SDC's port
   driver, and the global route times the lanes with that added latency; the ECO corrects both
