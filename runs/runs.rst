@@ -67,6 +67,12 @@ r25     ssu_top     ECO final *21     +3.3        0            +3.3 FF   0      
 r25     ssu_top     sign-off *21      +3.3        0            +3.3 FF    0            0         497.2 x 249.5             25,666 / 33,130
 r26     ssu_lane    sign-off *22      +31.0       0            +4.5 FF   0            0         85.6 x 162.3              20,301 / 22,166
 r26     ssu_top     tree stage *22    -27.9       -27.9        +3.9 FF   \-           \-        497.2 x 249.5             25,666 / \-
+r27     ssu_lane    sign-off *23      +31.0       0            +4.5 FF   0            0         85.6 x 162.3              20,301 / 22,166
+r27     ssu_top     tree stage *23    -27.9       -27.9        +3.9 FF   \-           \-        497.2 x 249.5             25,666 / 32,501
+r27     ssu_top     global route *23  -49.8       -71.7        -1.3 FF   0            \-        497.2 x 249.5             25,666 / \-
+r27     ssu_top     routed *23        -29.7       -34.6        -7.0 FF   0            0         497.2 x 249.5             25,666 / \-
+r27     ssu_top     ECO final *23     +4.4        0            +4.0 FF   0            0         497.2 x 249.5             25,666 / 32,889
+r27     ssu_top     sign-off *23      +4.4        0            +4.5 FF   0            0         497.2 x 249.5             25,666 / 32,889
 ======  ==========  ================  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -83,7 +89,8 @@ record r23 the top's ``SIGNOFF PASS``, a clean build that stopped in the lane's 
 lane's ECO routed from its guides, record r24 the port delays at each corner's register, the
 port hold allowance and the first clean run of ``make signoff`` in groups, record r25 the
 clean run of release 1.0, resumed at the top's ECO after the lane edge fix, record r26 a clean
-run cut off in the top's route and the lane's tree stage traced to its last legalization.
+run cut off in the top's route and the lane's tree stage traced to its last legalization, record
+r27 an uninterrupted clean run whose top missed one clock slew at the typical corner.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -141,3 +148,7 @@ top's ECO kept; the sign-off row is the top's whole sign-off run of release 1.0 
 
 \*22 ``make signoff`` on a clean clone of commit 599364d, cut off in the top's first detailed route
 when the machine was shut down (record r26).
+
+\*23 ``make signoff`` on a clean clone of commit a68e50d, run once from start to end; the ECO final
+row is the final stage's extraction, the sign-off row the top's sign-off run, whose clocks check
+failed on one pin's slew at TT (61.03 ps) (record r27).

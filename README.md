@@ -13,8 +13,9 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is signed off at both levels. RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL
-freeze).
+The design is signed off at both levels by the release run of record r25; the uninterrupted clean
+run of record r27 left one clock slew miss at the top (see What is open). RTL is frozen (commit
+4440fcb, `doc/plan.rst`, RTL freeze).
 
 ## Release
 
@@ -24,7 +25,8 @@ checks among them (record r25). The run began on commit 7380166, whose top ECO s
 lane edge. The clone was then updated to commit 65f693a, which changes that one ECO script, and
 `make signoff` ran on in it: every stage before the top's ECO hashed alike and was kept, and the
 top's ECO, final stage, both sign-off runs, the views and our own checks were built by commit
-65f693a. No uninterrupted clean run of commit 65f693a has been made.
+65f693a. The one uninterrupted clean run of the same files (record r27) missed one clock slew at
+the top (below), so the design is signed off on the run of record r25 only.
 
 ## Targets and results
 
@@ -62,26 +64,30 @@ levels from synthesis to a routed GDS with their ECOs, sign-off of both levels, 
 the IR sum, the hand-off views (`make views`), the integration notes (`doc/integration.rst`), our
 own checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline,
 withdrawn macro, flat timing and the IR drop sum, each seen to fail on a bad input), `make signoff`
-in groups, and coverage in CI. `signoff/pending` is empty.
+in groups, and coverage in CI.
 
-Open, none of which the sign-off or the targets need:
+Open:
 
-- An uninterrupted `make signoff` of commit 65f693a from a clean clone. The release run was
-  resumed once (above), and its top holds setup and hold by 3.3 ps each, so a new clean build,
-  whose lane can come out as another layout, must pass on its own margins.
-- The figures in `doc/integration.rst` (port timing from the slow model, power, IR shares) come
-  from the builds of records r23 and r24 and were not read again from the views of release 1.0.
-
+- The uninterrupted clean `make signoff` of record r27 (commit a68e50d, which builds from the
+  files of release 1.0) did not end in `SIGNOFF PASS` at the top: one clock pin,
+  `u_fill.lane_fill_context$_DFF_P_/CLK`, has a slew of 61.03 ps against 60 ps at the typical
+  corner, in both modes, while every other check of the top that had reported passed (setup
+  +4.4 ps, hold +4.5 ps). Its lane passed sign-off (+31.0 ps, +4.5 ps). The row `ssu_top:clocks`
+  in `signoff/pending` holds the miss, and must be removed when a build passes that check. That build's lane is the other of the two layouts that the
+  lane's tree stage gives (below), so the release run of record r25 and this one differ from the
+  lane onward. Release 1.0 stays on the run of record r25, and the figures above stay those of
+  that run.
 - The ECO's route from the guides takes as long as the first route (53 minutes at the top in
   record r25), because routing only the changed nets stopped on pins without access points
   (DRT-1231) that the ECO had not touched (records r18, r20, r23); the cause is not found.
-- The lane's tree stage does not repeat exactly at its fixed thread count (records r23, r25), so a
-  clean build is a layout of its own and passes on its own margins. Every database up to hold
-  repair repeats, and the last legalization with its mirroring gives one of two results late in
-  the session but always the same one in a fresh session (record r26). Writing the database after
-  hold repair and finishing the stage in a session of its own would make it repeat; that change
-  rebuilds both levels and is not made. The top's tree stage chooses
-  its register delay chain from the lane that it gets, and in record r25 chose none.
+- The lane's tree stage does not repeat exactly at its fixed thread count (records r23, r25, r26,
+  r27), so a clean build is a layout of its own and must pass on its own margins. Every database
+  up to hold repair repeats, and the last legalization with its mirroring gives one of two
+  results late in the session but always the same one in a fresh session (record r26). Writing
+  the database after hold repair and finishing the stage in a session of its own would make it
+  repeat; that change rebuilds both levels and is not made. The top's tree stage chooses its
+  register delay chain from the lane that it gets, and chose none in record r25 and one in
+  record r27.
 - The tree stage balances the lanes against their insertion measured behind the lane SDC's port
   driver, and the global route times the lanes with that added latency; the ECO corrects both
   with buffers at the register trees' head (three in record r25).
