@@ -3,10 +3,13 @@
 # Fast-corner Liberty, the slow list at FF with the lane's fast view
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(subst ssu_lane_slow.lib,ssu_lane_fast.lib,$(TOP_LIBS)))
 
+# Typical-corner Liberty, for the clock slew that sign-off reads there
+TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(subst ssu_lane_slow.lib,ssu_lane_typical.lib,$(TOP_LIBS)))
+
 # The lane's mean clock insertion per corner, written by its clock tree stage
 LANE_INSERTION_FILE ?= $(LANE)/clock_insertion.txt
 
-TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE) \
+TOP_BACKEND_ENV = $(TOP_ENV) TOP_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" TOP_TYPICAL_LIBS="$(strip $(TOP_TYPICAL_LIBS))" LANE_INSERTION_FILE=$(LANE_INSERTION_FILE) \
   LANE_VIEW_INSERTION=$(LANE_VIEW_INSERTION)
 
 # The top's routing sessions run on ROUTE_THREADS (Makefile)
@@ -33,19 +36,25 @@ $(TOP)/7_route.odb: $(TOP)/7_route.hash
 	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_route.tcl 2>&1 | tee $(TOP)/7_route.log | { grep '^top_\|ERROR\|Error' || true; }
 
 # Slew, setup and hold ECO on the routed database
-# Extraction, repair and the detailed route, each in a session of its own. The route writes
-# 7_eco_routed.odb and the threshold swaps 7_eco.odb, so that a failed swap session leaves the
-# routed database (one was lost with 7_eco.odb, record r24).
-$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) flow/scripts/port_reference.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
+# Extraction, clock driver sizing at the typical corner, repair and the detailed route, each in a
+# session of its own. The route writes 7_eco_routed.odb and the threshold swaps 7_eco.odb, so that
+# a failed swap session leaves the routed database (one was lost with 7_eco.odb, record r24).
+$(TOP)/7_eco.hash: $(TOP)/7_route.odb $(TOP_SDC) $(LANE_VIEW_INSERTION) $(TOP_TYPICAL_LIBS) flow/scripts/port_reference.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_clock_slew.tcl flow/scripts/top_eco_apply.tcl flow/scripts/top_eco_clock.tcl flow/scripts/top_clock.tcl flow/scripts/top_eco_route.tcl flow/scripts/top_eco_vt.tcl FORCE
 	$(call update-hash,$(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER) $(ROUTE_THREADS))
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
+	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_clock_slew.tcl > $(TOP)/7_eco_clock_slew.log 2>&1 || { tail -20 $(TOP)/7_eco_clock_slew.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { tail -20 $(TOP)/7_eco.log; exit 1; }
-	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { tail -20 $(TOP)/7_eco_route.log; exit 1; }
+	rm -f $(TOP)/7_eco_routed.odb $(TOP)/7_eco_route_all.log
+	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { \
+	  tail -5 $(TOP)/7_eco_route.log; \
+	  $(TOP_BACKEND_ENV) ECO_ROUTE=all $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route_all.log 2>&1 || { tail -20 $(TOP)/7_eco_route_all.log; exit 1; }; }
 	$(TOP_BACKEND_ENV) ECO_STEP=vt $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_vt_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_vt_extract.log; exit 1; }
+	$(TOP_BACKEND_ENV) ECO_STEP=vt $(OPENROAD) flow/scripts/top_eco_clock_slew.tcl > $(TOP)/7_eco_vt_clock_slew.log 2>&1 || { tail -20 $(TOP)/7_eco_vt_clock_slew.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_vt.tcl > $(TOP)/7_eco_vt.log 2>&1 || { tail -20 $(TOP)/7_eco_vt.log; exit 1; }
-	grep -h '^top_eco' $(TOP)/7_eco.log $(TOP)/7_eco_route.log $(TOP)/7_eco_vt.log
+	grep -h '^top_eco' $$(ls $(TOP)/7_eco_clock_slew.log $(TOP)/7_eco.log $(TOP)/7_eco_route.log $(TOP)/7_eco_route_all.log \
+	  $(TOP)/7_eco_vt_clock_slew.log $(TOP)/7_eco_vt.log 2>/dev/null)
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)

@@ -142,6 +142,26 @@ foreach port [$block getBTerms] {
     set_dont_touch [sta::find_net [$port_net getName]]
   }
 }
+
+# Clock drivers sized for the typical corner (top_eco_clock_slew.tcl), ahead of the lane edge,
+# which measures the tree as sized
+set sizes [open $top_dir/7_eco_clock_sizes.txt]
+set resized_clock_drivers 0
+foreach line [split [string trim [read $sizes]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "top_eco: no clock driver $name to size"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr resized_clock_drivers
+}
+close $sizes
+puts "top_eco: $resized_clock_drivers clock drivers sized up for the typical corner's slew"
+
 source flow/scripts/top_clock.tcl
 source flow/scripts/top_eco_clock.tcl
 report_slack "after the lane edge"
