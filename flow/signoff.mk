@@ -59,15 +59,16 @@ check-ir-sum-bad:
 # Hours long and outside CI. Every step runs whatever the earlier ones gave, and the summary
 # lists each one. A signoff run that ends SIGNOFF OPEN counts as open, which does not fail the target.
 # The steps run in groups, one group after another. Within a group its chains run side by side, and
-# each chain's steps one after another: the lane's sign-off beside the top's build, and the views
-# and our own checks of the final databases beside the top's sign-off, so that a clean run fits in
-# a working day (about 6 hours one step at a time, record r23).
+# each chain's steps one after another: the top's synthesis beside the lane's build, the lane's
+# sign-off beside the top's build, and the views and our own checks of the final databases beside
+# the top's sign-off, so that a clean run fits in a working day (about 6 hours one step at a time,
+# record r23).
 SIGNOFF_STEPS := build/checks/signoff_steps
-SIGNOFF_ORDER := final-lane lane-views signoff-lane final-top signoff-top views \
+SIGNOFF_ORDER := final-lane synth-top lane-views signoff-lane final-top signoff-top views \
   flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum \
   floorplan-lane floorplan-top slvt cells scan-lane scan-top reset-x no-256x128
 SIGNOFF_GROUPS := 1 2 3 4 5
-signoff_group_1 := final-lane
+signoff_group_1 := final-lane synth-top
 signoff_group_2 := lane-views
 signoff_group_3 := signoff-lane final-top
 signoff_group_4 := signoff-top views,floorplan-lane,floorplan-top,slvt,cells,scan-lane,scan-top,reset-x,no-256x128
@@ -80,6 +81,7 @@ endif
 
 SUBMAKE = $(MAKE) --no-print-directory
 step_final-lane = $(SUBMAKE) final-lane
+step_synth-top = $(SUBMAKE) synth-top
 step_lane-views = $(SUBMAKE) -j4 lane-views
 step_signoff-lane = signoff run signoff/ssu_lane.toml -j $(SIGNOFF_JOBS)
 step_final-top = $(SUBMAKE) final-top
@@ -131,7 +133,8 @@ $(SIGNOFF_GROUP_TARGETS): signoff-group-%:
 	@echo "signoff: group $* ($$(date +%H:%M)): $(signoff_group_$*)"
 	@$(SUBMAKE) -j$(words $(signoff_group_$*)) --output-sync=line $(addprefix signoff-chain-,$(signoff_group_$*))
 
-signoff: $(SIGNOFF_GROUP_TARGETS)
+# The release kit is made first, since the lane's build and the top's synthesis each check it.
+signoff: kit $(SIGNOFF_GROUP_TARGETS)
 	@for step in $(SIGNOFF_ORDER); do \
 	  printf '%-16s %s\n' $$step "$$(cat $(SIGNOFF_STEPS)/$$step.result 2>/dev/null || echo 'no result')"; \
 	done > $(SIGNOFF_STEPS)/summary.txt
