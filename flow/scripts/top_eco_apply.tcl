@@ -151,7 +151,10 @@ foreach line [split [string trim [read $sizes]] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name master
+  # Names hold escaped brackets, so the line is split by pattern, not as a Tcl list.
+  if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+    error "top_eco: unreadable clock size line: $line"
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "top_eco: no clock driver $name to size"

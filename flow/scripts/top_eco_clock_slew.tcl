@@ -3,8 +3,9 @@
 # other sessions do not load. The tree stage sizes the drivers for 55 ps at the slow corner on
 # placement wires, and on the routed wires one register's clock pin still read 61.03 ps at the
 # typical corner (record r27). So this session reads the routed wires at the typical corner alone
-# and takes each clock driver whose worst load is over the target up one drive strength at a
-# time, on the same wires, until its loads meet the target or no larger cell is left. The repair
+# and takes each clock driver whose worst register clock pin is over the target up one drive
+# strength at a time, on the same wires, until its registers meet the target or no larger cell
+# is left. The repair
 # session applies the list. With ECO_STEP=vt it reads the ECO's own routed database and only
 # reports.
 set top_dir $::env(TOP_DIR)
@@ -29,14 +30,27 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/scripts/top_clock.tcl
 
 # Worst clock pins
+# Sign-off reads the slew at the registers' clock pins only (on the lane of record r25 the worst of
+# them gave its 33.1 ps exactly, where buffer inputs behind the port's driver read up to 81.6 ps).
 # The target leaves 4 ps for the difference between this extraction and sign-off's.
 set target 56.0
 set limit 60.0
+proc register_clock_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![$iterm isOutputSignal] && $pin ne "NULL" && $pin ne "" && [get_property $pin is_register_clock]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc clock_loads {} {
   set loads {}
   foreach port {clk noc_clk} {
     foreach net [clock_tree_nets $port] {
-      lappend loads [list $net [worst_load_slew $net]]
+      lappend loads [list $net [register_clock_slew $net]]
     }
   }
   return [lsort -real -decreasing -index 1 $loads]
@@ -46,7 +60,7 @@ proc report_clock_loads {label loads} {
   global target limit
   set over_target [llength [lmap entry $loads {expr {[lindex $entry 1] > $target ? 1 : [continue]}}]]
   set over_limit [llength [lmap entry $loads {expr {[lindex $entry 1] > $limit ? 1 : [continue]}}]]
-  puts [format "top_eco: typical corner, %s, %d clock nets, %d over %.0f ps and %d over %.0f ps at their worst load" \
+  puts [format "top_eco: typical corner, %s, %d clock nets, %d over %.0f ps and %d over %.0f ps at their registers" \
     $label [llength $loads] $over_target $target $over_limit $limit]
   foreach entry [lrange $loads 0 4] {
     lassign $entry net slew
