@@ -5,9 +5,8 @@
 # typical corner (record r27). So this session reads the routed wires at the typical corner alone
 # and takes each clock driver whose worst register clock pin is over the target up one drive
 # strength at a time, on the same wires, until its registers meet the target or no larger cell
-# is left. The repair
-# session applies the list. With ECO_STEP=vt it reads the ECO's own routed database and only
-# reports.
+# is left. The repair session applies the list. With ECO_STEP=vt this session reads the ECO's own
+# routed database and only reports.
 set top_dir $::env(TOP_DIR)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "route"}]
 set sources [dict create route [list 7_route.odb 7_eco_routed.spef] vt [list 7_eco_routed.odb 7_eco_vt.spef]]
