@@ -11,12 +11,15 @@ route-lane: $(LANE)/7_route.odb
 eco-lane: $(LANE)/7_eco.odb
 final-lane: $(LANE)/8_final.gds
 
-$(LANE)/6_cts.hash: $(LANE)/5_place.odb $(LANE_SDC) flow/scripts/lane_cts.tcl FORCE
+$(LANE)/6_cts.hash: $(LANE)/5_place.odb $(LANE_SDC) flow/scripts/lane_cts.tcl flow/scripts/lane_cts_legalize.tcl FORCE
 	$(call update-hash,$(LANE_DONT_USE) $(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(LANE_FAST_LIBS))
 
 $(LANE)/6_cts.odb: LANE_ENV += LANE_FAST_LIBS="$(strip $(LANE_FAST_LIBS))"
+# Tree and repair, then legalization in a session of its own
 $(LANE)/6_cts.odb: $(LANE)/6_cts.hash
 	$(call run-stage,lane_cts.tcl)
+	@$(LANE_ENV) $(OPENROAD) flow/scripts/lane_cts_legalize.tcl > $(LANE)/6_cts_legalize.log 2>&1 || { tail -30 $(LANE)/6_cts_legalize.log; exit 1; }
+	@grep '^lane_' $(LANE)/6_cts_legalize.log || true
 
 $(LANE)/7_route.hash: $(LANE)/6_cts.odb flow/scripts/lane_route.tcl FORCE
 	$(call update-hash,$(LANE_MIN_LAYER) $(LANE_MAX_LAYER) $(ROUTE_THREADS))

@@ -308,34 +308,10 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
 }
 set cells_hold [count_cells $block]
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# Figures
-estimate_parasitics -placement
 puts [format "lane_cts: %d cells placed, %d after the tree, %d after setup repair, %d after hold repair (%d patch buffers)" \
   $cells_before $cells_tree $cells_setup $cells_hold $leftover]
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
-foreach corner {slow fast} {
-  puts [format "lane_cts: mean clock insertion %.1f ps at the %s corner" [mean_clock_arrival clk $corner] $corner]
-}
-foreach corner {slow fast} {
-  puts [format "lane_cts: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps at the %s corner" \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
-}
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 20 -format end
 
-set insertion [open $lane_dir/clock_insertion.txt w]
-foreach corner {slow fast} {
-  puts $insertion [format "%s %.1f" $corner [mean_clock_arrival clk $corner]]
-}
-close $insertion
-
-write_db $lane_dir/6_cts.odb
+# Legalization follows in a session of its own (lane_cts_legalize.tcl). Run at the end of this
+# session, the last detailed_placement and optimize_mirroring gave one of two results from the
+# same database (records r23 to r27), and always the same one in a new session (record r26).
+write_db $lane_dir/6_cts_repaired.odb
