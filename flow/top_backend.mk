@@ -46,15 +46,11 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_extract.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_clock_slew.tcl > $(TOP)/7_eco_clock_slew.log 2>&1 || { tail -20 $(TOP)/7_eco_clock_slew.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_apply.tcl > $(TOP)/7_eco.log 2>&1 || { tail -20 $(TOP)/7_eco.log; exit 1; }
-	rm -f $(TOP)/7_eco_routed.odb $(TOP)/7_eco_route_all.log
-	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { \
-	  tail -5 $(TOP)/7_eco_route.log; \
-	  $(TOP_BACKEND_ENV) ECO_ROUTE=all $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route_all.log 2>&1 || { tail -20 $(TOP)/7_eco_route_all.log; exit 1; }; }
+	$(TOP_BACKEND_ENV) $(TOP_ROUTE_OPENROAD) flow/scripts/top_eco_route.tcl > $(TOP)/7_eco_route.log 2>&1 || { tail -20 $(TOP)/7_eco_route.log; exit 1; }
 	$(TOP_BACKEND_ENV) ECO_STEP=vt $(OPENROAD) flow/scripts/top_eco.tcl > $(TOP)/7_eco_vt_extract.log 2>&1 || { tail -20 $(TOP)/7_eco_vt_extract.log; exit 1; }
 	$(TOP_BACKEND_ENV) ECO_STEP=vt $(OPENROAD) flow/scripts/top_eco_clock_slew.tcl > $(TOP)/7_eco_vt_clock_slew.log 2>&1 || { tail -20 $(TOP)/7_eco_vt_clock_slew.log; exit 1; }
 	$(TOP_BACKEND_ENV) $(OPENROAD) flow/scripts/top_eco_vt.tcl > $(TOP)/7_eco_vt.log 2>&1 || { tail -20 $(TOP)/7_eco_vt.log; exit 1; }
-	grep -h '^top_eco' $$(ls $(TOP)/7_eco_clock_slew.log $(TOP)/7_eco.log $(TOP)/7_eco_route.log $(TOP)/7_eco_route_all.log \
-	  $(TOP)/7_eco_vt_clock_slew.log $(TOP)/7_eco_vt.log 2>/dev/null)
+	grep -h '^top_eco' $(TOP)/7_eco_clock_slew.log $(TOP)/7_eco.log $(TOP)/7_eco_route.log $(TOP)/7_eco_vt_clock_slew.log $(TOP)/7_eco_vt.log
 
 # Fill and final views
 TOP_GDS_FILES = $(foreach vt,$(TOP_VT),$(KIT)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
