@@ -68,7 +68,7 @@ in a session of its own, read the parasitics before the SDC, or give each corner
 as the flow's ``flow/scripts/port_reference.tcl`` does.
 
 The figures below were read from the views that ``make signoff`` of release 1.0 wrote (record
-r25), with ``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. Both
+r28), with ``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. Both
 levels passed sign-off in that run, and the lane's timing models equal those that the top's build
 read. The clock-to-output times are those of each model's smallest load (1.44 fF).
 
@@ -78,10 +78,10 @@ view               ``ssu_lane``                                  ``ssu_top``
 LEF                587 pins, VDD and VSS on M6, one obstruction  1,280 pins, VDD and VSS on M9, one
                    on each of M1 to M6                           obstruction on each of M1 to M9
 Liberty            585 signal pins, 169 clock-to-output arcs     1,278 signal pins, 721 clock-to-output arcs
-clock-to-output    346 to 511 ps slow, 257 to 373 ps typical,    436 to 1,197 ps slow, 320 to 900 ps typical,
-at 1.44 fF         205 to 294 ps fast                            253 to 727 ps fast
-netlists           22,178 instances, 218,935 with fillers        33,138 instances (four of them lanes),
-                   and taps                                      1,845,363 with fillers and taps
+clock-to-output    346 to 511 ps slow, 257 to 373 ps typical,    436 to 1,185 ps slow, 319 to 888 ps typical,
+at 1.44 fF         205 to 294 ps fast                            253 to 717 ps fast
+netlists           22,178 instances, 218,935 with fillers        33,065 instances (four of them lanes),
+                   and taps                                      1,845,556 with fillers and taps
 withdrawn macro    none in either netlist, the LEF or a model    none in either netlist, the LEF or a model
 =================  ============================================  ============================================
 
@@ -107,26 +107,26 @@ The worst pin of each interface is given. For an input, the time used inside is 
 constraint plus the mean arrival, and the hold margin is the mean arrival less the hold constraint
 and the 8 ps hold uncertainty, since data may change at the mean arrival. For an output, the time
 used inside is the model's clock-to-output at the SDC's load of 4 fF less the mean arrival. The
-mean clock arrival at the registers is 632.3 ps for ``clk`` and 329.1 ps for ``noc_clk`` at SS
-(the release build, record r25).
+mean clock arrival at the registers is 609.5 ps for ``clk`` and 328.0 ps for ``noc_clk`` at SS
+(the release build, record r28).
 
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
 interface              pins  setup   hold   clock to     inside  budget  margin  hold margin
                              (ps)    (ps)   output (ps)  (ps)    (ps)    (ps)    (ps)
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
-fiber port, inputs     260   -232.5  519.2               399.8   520     120.2   105.1
-``fib_ready``          1                    901.2        268.9   520     251.1
-``te_ready``           4     -313.8  471.9               318.5   520     201.5   152.4
-tensor-engine outputs  652                  869.5        237.2   520     282.8
-AXI4 inputs            261   190.4   260.4               519.5   615     95.5    60.7
-AXI4 outputs           55                   572.9        243.8   615     371.2
-``rst_n``              1     -397.7  456.7               234.6   470     235.4   167.7
-``noc_rst_n``          1     194.5   59.8                523.6   715     191.4   261.2
+fiber port, inputs     260   -205.7  495.4               403.8   520     116.2   106.1
+``fib_ready``          1                    875.1        265.6   520     254.4
+``te_ready``           4     -309.6  499.9               300.0   520     220.0   101.6
+tensor-engine outputs  652                  845.9        236.4   520     283.6
+AXI4 inputs            261   178.7   261.6               506.7   615     108.3   58.4
+AXI4 outputs           55                   581.3        253.3   615     361.7
+``rst_n``              1     -367.8  428.0               241.7   470     228.3   173.5
+``noc_rst_n``          1     211.6   42.9                539.6   715     175.4   277.1
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
 
 The reset budgets take the specification's 500 ps outside. ``noc_rst_n`` is timed against
 ``noc_clk``, whose period is 1,250 ps. Sign-off checks the same budgets on the extracted layout in
-every mode and at every corner (its ``slack`` check), and passed them in record r25. The AXI4
+every mode and at every corner (its ``slack`` check), and passed them in record r28. The AXI4
 inputs have the least margin in both directions, so the chip must neither launch them later than
 the budget nor earlier than the mean arrival.
 
@@ -242,12 +242,12 @@ each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and 4 mW pe
 ===========================  ==========================  ===========================================
 figure                       value                       run
 ===========================  ==========================  ===========================================
-power of one lane            40.6 mW                     lane sign-off, record r25
-power of the block           214.5 mW (four lanes in     top sign-off, record r25
+power of one lane            40.6 mW                     lane sign-off, record r28
+power of the block           214.5 mW (four lanes in     top sign-off, record r28
                              it)
-IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r25
-IR drop, top                 0.991% VDD, 0.941% VSS      top sign-off, record r25
-IR drop, both levels         1.322% VDD, 1.211% VSS      ``make check-ir-sum``, record r25
+IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r28
+IR drop, top                 0.976% VDD, 0.944% VSS      top sign-off, record r28
+IR drop, both levels         1.306% VDD, 1.214% VSS      ``make check-ir-sum``, record r28
 ===========================  ==========================  ===========================================
 
 These power and IR figures are estimates. The kit's SRAM Liberty files are typical only and carry

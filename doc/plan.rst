@@ -562,10 +562,15 @@ therefore times the lanes through their views alone, as sign-off does, measures 
 on the extracted wires first and gives the register trees whole buffers at their head, next to
 the port, until the worse corner is closest to the lane's mean insertion as its views hold it
 (without the port driver of the lane's SDC, which added 52 ps at SS to the lane's own figure).
-Its electrical repair then sizes up the buffers and inverters that are over the slew limit at
-their own outputs on the extracted wires, which repair_design leaves because it sizes on its own
-estimate. After its detailed route, a last session swaps the regular-threshold cells of setup
-paths below 3 ps to their low-threshold twins, which need no new wires.
+Before that, a session of its own reads the routed wires at the typical corner, where sign-off
+reads clock slew, and sizes up each clock driver whose registers are over 56 ps there. The tree
+stage's 55 ps at the slow corner on placement wires had left one register at 61.03 ps after
+routing (record r27), and the sized driver left 56.4 ps (record r28). Its electrical repair then sizes up the buffers and inverters that are over
+the slew limit at their own outputs on the extracted wires, which repair_design leaves because it
+sizes on its own estimate. Every signal net is then routed again from the guides, since a route
+of the changed nets alone stopped on pins without an access point that the ECO had not touched
+(records r18, r20 and r28). After the route, a last session swaps the regular-threshold cells of
+setup paths below 3 ps to their low-threshold twins, which need no new wires.
 
 Known risks
 -----------

@@ -95,9 +95,11 @@ level                       record  VDD / VSS        change
 both levels, sum per rail   r17     1.681 / 1.431%   within the 2%
 ``ssu_lane``                r20     0.330 / 0.270%   the signed-off lane
 ``ssu_top``                 r23     1.306 / 1.162%   the top of record r23
-``ssu_lane``                r25     0.330 / 0.270%   release 1.0
-``ssu_top``                 r25     0.991 / 0.941%   release 1.0
-both levels, sum per rail   r25     1.322 / 1.211%   within the 2%
+``ssu_lane``                r25     0.330 / 0.270%   the earlier release build
+``ssu_top``                 r25     0.991 / 0.941%   the earlier release build
+``ssu_lane``                r28     0.330 / 0.270%   release 1.0
+``ssu_top``                 r28     0.976 / 0.944%   release 1.0
+both levels, sum per rail   r28     1.306 / 1.214%   within the 2%
 ==========================  ======  ===============  ====================================
 
 One of the lane's first hot spots belonged to the dense tile. The VSS drop of the first run in
@@ -168,9 +170,10 @@ and database, and on the lane's views (both netlists and the LEF), and it passed
 
 The same check runs in every whole sign-off run of the top, and ``make signoff`` runs the
 withdrawn-macro check over the whole build once every level is final. In the ``make signoff`` run
-of release 1.0 (record r25, commit 65f693a, whose RTL is that of commit 4440fcb and whose model
-and testbench are those of commit 1bf204f), the ``latency`` run of the top's sign-off timed 71 idle rows, all equal to the model,
-26 of them in their first compare at 12 cycles, and 140 rows in trains, all as expected, and gave
+of release 1.0 (record r28, commit 56bf2c2, whose RTL is that of commit 4440fcb and whose model
+and testbench are those of commit 1bf204f), the ``latency`` run of the top's sign-off timed 71
+idle rows, all equal to the model, 26 of them in their first compare at 12 cycles, and 140 rows
+in trains, all as expected, and gave
 the figure ``latency_cycles 12``. The top's bench check passed 16 of 16 items. ``make
 check-256x128`` passed on the 32 netlists, DEFs and databases of both levels in that build, the
 final ones among them, and ``make view-summary`` found no ``fakeram_256x128`` in either level's

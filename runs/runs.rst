@@ -73,6 +73,12 @@ r27     ssu_top     global route *23  -49.8       -71.7        -1.3 FF   0      
 r27     ssu_top     routed *23        -29.7       -34.6        -7.0 FF   0            0         497.2 x 249.5             25,666 / \-
 r27     ssu_top     ECO final *23     +4.4        0            +4.0 FF   0            0         497.2 x 249.5             25,666 / 32,889
 r27     ssu_top     sign-off *23      +4.4        0            +4.5 FF   0            0         497.2 x 249.5             25,666 / 32,889
+r28     ssu_lane    sign-off *24      +18.2       0            +5.4 FF   0            0         85.6 x 162.3              20,301 / 22,173
+r28     ssu_top     tree stage *24    -30.9       -30.9        +2.6 FF   \-           \-        497.2 x 249.5             25,666 / 32,612
+r28     ssu_top     global route *24  -32.2       -98.7        +2.2 SS   0            \-        497.2 x 249.5             25,666 / \-
+r28     ssu_top     routed *24        -22.0       -88.2        -23.2 FF  0            0         497.2 x 249.5             25,666 / \-
+r28     ssu_top     ECO final *24     +3.0        0            +2.7 FF   0            0         497.2 x 249.5             25,666 / 33,057
+r28     ssu_top     sign-off *24      +3.0        0            +2.7 FF   0            0         497.2 x 249.5             25,666 / 33,057
 ======  ==========  ================  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -90,7 +96,9 @@ lane's ECO routed from its guides, record r24 the port delays at each corner's r
 port hold allowance and the first clean run of ``make signoff`` in groups, record r25 the
 clean run of release 1.0, resumed at the top's ECO after the lane edge fix, record r26 a clean
 run cut off in the top's route and the lane's tree stage traced to its last legalization, record
-r27 an uninterrupted clean run whose top missed one clock slew at the typical corner.
+r27 an uninterrupted clean run whose top missed one clock slew at the typical corner, record r28
+the top's clock drivers sized at the typical corner in the ECO, in a run restarted after the top's
+first route.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -152,3 +160,7 @@ when the machine was shut down (record r26).
 \*23 ``make signoff`` on a clean clone of commit a68e50d, run once from start to end; the ECO final
 row is the final stage's extraction, the sign-off row the top's sign-off run, whose clocks check
 failed on one pin's slew at TT (61.03 ps) (record r27).
+
+\*24 ``make signoff`` on a clean clone of commit 06527cd, updated to commits 338cbdf and 56bf2c2
+before the top's ECO, stopped after the top's first detailed route and started again; the ECO
+final row is the final stage's extraction, the sign-off row the top's sign-off run (record r28).

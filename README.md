@@ -13,25 +13,32 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is signed off at both levels by the release run of record r25; the uninterrupted clean
-run of record r27 left one clock slew miss at the top (see What is open). RTL is frozen (commit
+The design is signed off at both levels by the release run of record r28. RTL is frozen (commit
 4440fcb, `doc/plan.rst`, RTL freeze).
 
 ## Release
 
-Release 1.0 is commit 65f693a (tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` on a clean
-clone gave `SIGNOFF PASS` at `ssu_lane` and at `ssu_top`, and all 19 of its steps passed, our own
-checks among them (record r25). The run began on commit 7380166, whose top ECO stopped at the
-lane edge. The clone was then updated to commit 65f693a, which changes that one ECO script, and
-`make signoff` ran on in it: every stage before the top's ECO hashed alike and was kept, and the
-top's ECO, final stage, both sign-off runs, the views and our own checks were built by commit
-65f693a. The one uninterrupted clean run of the same files (record r27) missed one clock slew at
-the top (below), so the design is signed off on the run of record r25 only.
+Release 1.0 is commit 56bf2c2 (tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` gave
+`SIGNOFF PASS` at `ssu_lane` and at `ssu_top`, and all 20 of its steps passed, our own checks
+among them (record r28). The run began on a clean clone of commit 06527cd, which the clone left
+for commits 338cbdf and 56bf2c2 before the top's ECO began. It was stopped once, right after the
+top's first detailed route, because the sub-make building the top had read the makefiles of
+commit 06527cd, and `make signoff` was started again in the same clone: every stage before the
+top's ECO hashed alike and was kept, and the top's ECO, final stage, both sign-off runs, the views
+and our own checks were built by commit 56bf2c2. No uninterrupted clean run of that commit has
+been made. Release 1.0 stood on commit 65f693a (record r25) until this run; the uninterrupted
+clean run of that commit's files (record r27) missed one clock slew at the top.
+
+Two later commits change the flow without being part of the release. Commit f34eaab legalizes the
+lane's tree stage in a session of its own, which wrote the same lane database as this run byte for
+byte in two trials, and commit a8906fc drops the top ECO's first attempt at routing only the
+changed nets, which stopped in this run after 25 minutes before the route from the guides that
+built the release.
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of release 1.0 (commit 65f693a, record
-r25): the lane's and the top's whole sign-off runs, flat timing and the IR sum on those runs, and
+Every figure below comes from the `make signoff` run of release 1.0 (commit 56bf2c2, record
+r28): the lane's and the top's whole sign-off runs, flat timing and the IR sum on those runs, and
 our own checks on the final databases. The utilization and channel rows are the frozen
 floorplan's, which the run's floorplan checks passed. Bench figures are the same at both levels.
 
@@ -41,16 +48,16 @@ floorplan's, which the run's floorplan checks passed. Bench figures are the same
 | throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
 | latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
 | setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met |
-| setup and hold, both modes, SS and FF, top | closed | setup +3.3 ps, hold +3.3 ps (sign-off, extracted) | met |
-| flat timing across the levels | closed | both modes at both corners pass: func setup +3.29 ps (slow), hold +3.33 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
+| setup and hold, both modes, SS and FF, top | closed | setup +3.0 ps, hold +2.7 ps (sign-off, extracted) | met |
+| flat timing across the levels | closed | both modes at both corners pass: func setup +3.02 ps (slow), hold +2.73 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
 | slew, capacitance, fanout | within Liberty and SDC | none over at either level (sign-off's electrical checks), the lanes' input pins with their 320 ps limit included | met |
-| clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.0 ps, 45.9 ps | met |
+| clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.4 ps, 44.6 ps | met |
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.991% VDD, 0.941% VSS (lanes' power counted); sum 1.322% VDD, 1.211% VSS (`make check-ir-sum`) | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.976% VDD, 0.944% VSS (lanes' power counted); sum 1.306% VDD, 1.214% VSS (`make check-ir-sum`) | met |
 | cells as placed, whole unit | about 108,000 | 111,488 (4 x 20,547 + 29,300, +3.2%, placement stages) | met |
-| no 256x128 macro | none in any netlist or database | none in 26 netlists, DEFs and databases (`make check-256x128`) | met |
+| no 256x128 macro | none in any netlist or database | none in 32 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
@@ -68,29 +75,24 @@ in groups, and coverage in CI.
 
 Open:
 
-- The uninterrupted clean `make signoff` of record r27 (commit a68e50d, which builds from the
-  files of release 1.0) did not end in `SIGNOFF PASS` at the top: one clock pin,
-  `u_fill.lane_fill_context$_DFF_P_/CLK`, has a slew of 61.03 ps against 60 ps at the typical
-  corner, in both modes, while every other check of the top that had reported passed (setup
-  +4.4 ps, hold +4.5 ps). Its lane passed sign-off (+31.0 ps, +4.5 ps). The row `ssu_top:clocks`
-  in `signoff/pending` holds the miss, and must be removed when a build passes that check. That build's lane is the other of the two layouts that the
-  lane's tree stage gives (below), so the release run of record r25 and this one differ from the
-  lane onward. Release 1.0 stays on the run of record r25, and the figures above stay those of
-  that run.
-- The ECO's route from the guides takes as long as the first route (53 minutes at the top in
-  record r25), because routing only the changed nets stopped on pins without access points
-  (DRT-1231) that the ECO had not touched (records r18, r20, r23); the cause is not found.
-- The lane's tree stage does not repeat exactly at its fixed thread count (records r23, r25, r26,
-  r27), so a clean build is a layout of its own and must pass on its own margins. Every database
-  up to hold repair repeats, and the last legalization with its mirroring gives one of two
-  results late in the session but always the same one in a fresh session (record r26). Writing
-  the database after hold repair and finishing the stage in a session of its own would make it
-  repeat; that change rebuilds both levels and is not made. The top's tree stage chooses its
-  register delay chain from the lane that it gets, and chose none in record r25 and one in
-  record r27.
+- No uninterrupted clean `make signoff` of the release commit has been made. Record r28 was
+  restarted once after the top's first route (see Release), and the one uninterrupted clean run
+  of the files before the clock slew fix (record r27) missed one clock slew at the top.
+- The top's clock slew passes on the ECO's driver sizing, not on the tree stage. One leaf of the
+  fill unit's clock gate, three registers spread over 96 um, read 60.5 ps at the typical corner
+  on the routed wires and 56.4 ps once its driver was the largest buffer; sign-off read
+  56.4 ps there. Its wire sets its slew, so the tree stage should split such leaves, and it
+  does not yet.
+- The ECO's route from the guides takes as long as the first route (44 minutes at the top in
+  record r28), because routing only the changed nets stopped on pins without access points
+  (DRT-1231) that the ECO had not touched, in records r18, r20 and r23, and again on a
+  scan-enable pin after 25 minutes in record r28; the cause is not found.
+- The lane's tree stage gave one of two layouts from the same placed lane (records r23 to r27).
+  Commit f34eaab legalizes it in a session of its own, which gave this release's layout in two
+  trials on its placed lane; a whole build of that commit has not been run.
 - The tree stage balances the lanes against their insertion measured behind the lane SDC's port
   driver, and the global route times the lanes with that added latency; the ECO corrects both
-  with buffers at the register trees' head (three in record r25).
+  with buffers at the register trees' head (two in record r28).
 - The reset register's path into the output queues' clock gates is among the worst setup paths
   after the ECO's route (records r23, r24); we left the reset as it is.
 - The lane's ECO still reads its SDC before its wires and with both corners, so its port delays
@@ -110,7 +112,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
 | `make eco-lane` | the hold and slew ECO on the routed lane: extraction, then repair and a detailed route of every signal net from the guides, in two sessions, in the lane's chain to GDS |
-| `make eco-top` | the top's ECO on the extracted routed wires: extraction, the lanes' clock edge rebalanced at the register trees' head, slew, setup and hold repair, a detailed route of every signal net from the guides, and threshold swaps on the paths still short of setup, each in a session of its own |
+| `make eco-top` | the top's ECO on the extracted routed wires: extraction, clock drivers sized for the clock slew at the typical corner, the lanes' clock edge rebalanced at the register trees' head, slew, setup and hold repair, a detailed route of every signal net from the guides, and threshold swaps on the paths still short of setup, each in a session of its own |
 | `make lane-views` | the lane's LEF and a Liberty view per corner for the top |
 | `make views`, `make views-lane`, `make views-top` | the hand-off views of each level under `build/views/`: GDS, abstract LEF, Liberty per corner, netlists with and without physical cells, SPEF and the SDC of each mode |
 | `make port-timing` | the top's slow timing model against the port budgets, for the integration notes |
@@ -125,8 +127,8 @@ A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage 
 thread count, because repair and the detailed router give other results at another count (record
 r16): 6 threads, and 14 for the sessions that route (`ROUTE_THREADS`: both levels' detailed
 routes and the lane's ECO). `NUM_CORES` (4 unless given) sets synthesis alone. `make signoff`
-runs its steps in five groups (record r24): the lane to GDS, the lane's views, the lane's
-sign-off beside the top's build, the top's sign-off beside the hand-off views and our own checks,
+runs its steps in five groups (record r24): the lane to GDS beside the top's synthesis, the
+lane's views, the lane's sign-off beside the top's build, the top's sign-off beside the hand-off views and our own checks,
 and flat timing with the IR sum; `SIGNOFF_JOBS` sets the sign-off runs' jobs. Each step's log and
 result are in `build/checks/signoff_steps/`.
 
