@@ -75,7 +75,11 @@ foreach inst [$block getInsts] {
   lappend tree_nets [list $output $x $y [clock_arrival [$inst getName]/Y slow]]
 }
 
-foreach inst [lsort -unique [lmap iterm $regfile_clocks {$iterm getInst}]] {
+# By name, since an order of object handles follows their memory addresses and changed from run to
+# run (record r28)
+set regfiles [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap iterm $regfile_clocks {$iterm getInst}]]
+foreach inst $regfiles {
   set pins [lmap iterm $regfile_clocks {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set suffix [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
