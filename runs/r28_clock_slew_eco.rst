@@ -183,6 +183,24 @@ top IR drop VDD / VSS            not run             0.976 / 0.944%
 top verdict                      clocks failed       ``SIGNOFF PASS``
 ===============================  ==================  ==================
 
+Repeatability of the top's tree stage
+-------------------------------------
+
+After the run, the top's placement and tree stage were run again by hand in a copy of the build,
+on commit 56bf2c2. Placement wrote the same ``5_place.odb`` (``dd440e73...``), but the tree stage
+wrote another ``6_cts.odb`` (``cc20b0d6...`` against ``cb5ee078...``). The first difference in
+its log is the order of the register files: the stage took them in the order of their object
+handles, which follows their memory addresses, and each buffer it hangs changes the arrivals that
+the next one is matched to::
+
+    run of record r28: g_bank[2] (on the split leaf), g_bank[0], g_bank[3], g_bank[1]
+    second run:        g_bank[3] (on the split leaf), g_bank[1], g_bank[2], g_bank[0]
+
+Commit cff46af takes them in name order. Two runs of that stage, side by side on the same placed
+top, wrote the same database (``3e4525c3...``), with setup at -30.9 ps and hold at +5.0 ps at the
+slow corner after the stage. That database is not this run's, so a clean build of the current
+flow makes a top of its own from the tree stage on, which has not been routed or signed off.
+
 What was not done
 -----------------
 
@@ -192,4 +210,5 @@ leaf is 3.6 ps under the limit on its driver alone. The tree stage still builds 
 registers lie far apart and does not split them, and it was not changed. Commits f34eaab (the
 lane's legalization in its own session) and a8906fc (the ECO route from the guides only) were
 not run end to end; the first was run twice by hand on this build's placed lane, and the second
-gives the route that this run's fallback made.
+gives the route that this run's fallback made. Commit cff46af was run only to the top's tree
+stage, twice. No other stage was run twice to see that it repeats.

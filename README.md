@@ -29,11 +29,14 @@ and our own checks were built by commit 56bf2c2. No uninterrupted clean run of t
 been made. Release 1.0 stood on commit 65f693a (record r25) until this run; the uninterrupted
 clean run of that commit's files (record r27) missed one clock slew at the top.
 
-Two later commits change the flow without being part of the release. Commit f34eaab legalizes the
-lane's tree stage in a session of its own, which wrote the same lane database as this run byte for
-byte in two trials, and commit a8906fc drops the top ECO's first attempt at routing only the
+Three later commits change the flow without being part of the release. Commit f34eaab legalizes
+the lane's tree stage in a session of its own, which wrote the same lane database as this run byte
+for byte in two trials. Commit a8906fc drops the top ECO's first attempt at routing only the
 changed nets, which stopped in this run after 25 minutes before the route from the guides that
-built the release.
+built the release. Commit cff46af makes the top's tree stage take the register files in name
+order: in the order of their object handles, which follows memory addresses, a second run of the
+stage on this run's placed top gave another database. With it, two runs gave the same database,
+which differs from this run's, so a clean build of the current flow makes a top of its own.
 
 ## Targets and results
 
@@ -89,7 +92,9 @@ Open:
   scan-enable pin after 25 minutes in record r28; the cause is not found.
 - The lane's tree stage gave one of two layouts from the same placed lane (records r23 to r27).
   Commit f34eaab legalizes it in a session of its own, which gave this release's layout in two
-  trials on its placed lane; a whole build of that commit has not been run.
+  trials on its placed lane. The top's tree stage did not repeat either (record r28), and commit
+  cff46af, which orders the register files by name, gave one database in two runs. No whole build
+  of these commits has been run, and no other stage has been run twice to check that it repeats.
 - The tree stage balances the lanes against their insertion measured behind the lane SDC's port
   driver, and the global route times the lanes with that added latency; the ECO corrects both
   with buffers at the register trees' head (two in record r28).
