@@ -5,12 +5,12 @@ The run
 -------
 
 ``make signoff NUM_CORES=8 SIGNOFF_JOBS=12`` started at 08:11 on a clean clone of commit 06527cd,
-with ``build/`` a link to an empty folder on a newly set up machine. Commit 06527cd adds a session
+with ``build/`` a link to an empty folder on a newly set up machine. Commit 06527cd holds a session
 to the top's ECO that reads the routed wires at the typical corner and sizes up clock drivers,
 tries a detailed route of the changed nets before the route from the guides, and runs the top's
 synthesis beside the lane's build. At 09:05, while the top was being placed, the clone was updated
 to commit 338cbdf, which counts only the registers' clock pins in that session (below), and later
-to commit 56bf2c2, which empties ``signoff/pending``. Neither touches a file that a stage before
+to commit 56bf2c2, which empties ``signoff/pending``. Neither changes a file that a stage before
 the top's ECO reads. The sub-make that built the top had read the makefiles of commit 06527cd,
 whose ECO recipe lacks the new session, so the run was stopped when that recipe began, right
 after the top's first detailed route had written ``7_route.odb`` (10:10), and ``make signoff`` was
