@@ -9,7 +9,12 @@ FLAT_TIMING := build/checks/flat_timing
 FLAT_TIMING_BAD := build/checks/flat_timing_bad
 flat_timing = scripts/check_flat_timing.sh $(SIGNOFF_LANE_RUN) $(SIGNOFF_TOP_RUN) $(1) $(2) $(FLAT_TIMING)
 
-.PHONY: check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad
+# Macro paths at SS with the macros at the kit's own slow-to-typical range
+MACRO_SS := build/checks/macro_ss
+MACRO_SS_BAD := build/checks/macro_ss_bad
+macro_ss = scripts/check_macro_ss.sh $(SIGNOFF_LANE_RUN) $(SIGNOFF_TOP_RUN) $(1) $(MACRO_SS)
+
+.PHONY: check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad check-macro-ss check-macro-ss-bad
 
 check-flat-timing:
 	@failed=0; \
@@ -19,6 +24,25 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+check-macro-ss:
+	@failed=0; \
+	for mode in func shift; do \
+	  $(call macro_ss,$$mode) || failed=1; \
+	done; \
+	exit $$failed
+
+# Macros three times slower than their typical view must miss setup
+check-macro-ss-bad:
+	@mkdir -p $(MACRO_SS_BAD)
+	@if scripts/check_macro_ss.sh --derate 2.7 3.0 $(SIGNOFF_LANE_RUN) $(SIGNOFF_TOP_RUN) func $(MACRO_SS_BAD) \
+	    | tee $(MACRO_SS_BAD)/verdict.txt; then \
+	  echo "check-macro-ss-bad: the check passed macros three times slower"; exit 1; \
+	elif ! grep -q '^check_macro_ss: FAIL func/slow (derate early 2.7 late 3.0; setup out -' $(MACRO_SS_BAD)/verdict.txt; then \
+	  echo "check-macro-ss-bad: the check failed, but not on setup slack out of a macro"; exit 1; \
+	else \
+	  echo "check-macro-ss-bad: the check failed macros three times slower, as it must"; \
+	fi
 
 # The copy of the functional SDC runs clk at half its period, which must cost setup slack
 check-flat-timing-bad:
@@ -65,14 +89,14 @@ check-ir-sum-bad:
 # record r23).
 SIGNOFF_STEPS := build/checks/signoff_steps
 SIGNOFF_ORDER := final-lane synth-top lane-views signoff-lane final-top signoff-top views \
-  flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum \
+  flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum macro-ss-func macro-ss-shift \
   floorplan-lane floorplan-top slvt cells scan-lane scan-top reset-x no-256x128
 SIGNOFF_GROUPS := 1 2 3 4 5
 signoff_group_1 := final-lane synth-top
 signoff_group_2 := lane-views
 signoff_group_3 := signoff-lane final-top
 signoff_group_4 := signoff-top views,floorplan-lane,floorplan-top,slvt,cells,scan-lane,scan-top,reset-x,no-256x128
-signoff_group_5 := flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum
+signoff_group_5 := flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast ir-sum macro-ss-func macro-ss-shift
 comma := ,
 signoff_chains = $(foreach group,$(SIGNOFF_GROUPS),$(signoff_group_$(group)))
 ifneq ($(sort $(subst $(comma), ,$(signoff_chains))),$(sort $(SIGNOFF_ORDER)))
@@ -90,6 +114,8 @@ step_flat-func-slow = $(call flat_timing,func,slow)
 step_flat-func-fast = $(call flat_timing,func,fast)
 step_flat-shift-slow = $(call flat_timing,shift,slow)
 step_flat-shift-fast = $(call flat_timing,shift,fast)
+step_macro-ss-func = $(call macro_ss,func)
+step_macro-ss-shift = $(call macro_ss,shift)
 step_ir-sum = python3 scripts/check_ir_sum.py $(SIGNOFF_LANE_RUN)/report.json $(SIGNOFF_TOP_RUN)/report.json
 step_floorplan-lane = $(SUBMAKE) check-floorplan-lane
 step_floorplan-top = $(SUBMAKE) check-floorplan-top

@@ -1,12 +1,16 @@
 # Flat setup, hold and slew limits of ssu_top with the four lanes as netlists, one mode and one corner per session
-# Run by scripts/check_flat_timing.sh, which passes its arguments in FLAT_* variables.
+# Run by scripts/check_flat_timing.sh, which passes its arguments in FLAT_* variables. With
+# FLAT_MACRO_EARLY and FLAT_MACRO_LATE set (scripts/check_macro_ss.sh) it judges the paths into and
+# out of the SRAM macros instead, with those derates on the macros.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
+set macro_mode [expr {[info exists ::env(FLAT_MACRO_EARLY)] && [info exists ::env(FLAT_MACRO_LATE)]}]
+set check_name [expr {$macro_mode ? "check_macro_ss" : "check_flat_timing"}]
 
 proc fail {text} {
-  puts "check_flat_timing: FAIL $::mode/$::corner ($text)"
+  puts "$::check_name: FAIL $::mode/$::corner ($text)"
   exit 1
 }
 
@@ -56,7 +60,7 @@ foreach file [concat $lane_netlist $top_netlist $lane_spef $top_spef $sdc $cell_
 
 file mkdir [file dirname $report]
 set stream [open $report w]
-puts $stream "check_flat_timing $mode/$corner"
+puts $stream "$check_name $mode/$corner"
 foreach {name file} [list lane $lane_netlist top $top_netlist "lane parasitics" $lane_spef \
     "top parasitics" $top_spef constraints $sdc] {
   puts $stream [format "%-16s %s" $name $file]
@@ -147,6 +151,21 @@ set lane_macros [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.90 $lane_macros
 set_timing_derate -cell_delay -late 1.10 $lane_macros
 
+# Every macro instead takes the kit's own slow-to-typical range, delays and checks alike
+if {$macro_mode} {
+  set macros [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeregfile_128x64}]
+  if {[llength $macros] != 3} {
+    fail "[llength $macros] macro cells found, 3 expected"
+  }
+  foreach type {cell_delay cell_check} {
+    set_timing_derate -$type -early $::env(FLAT_MACRO_EARLY) $macros
+    set_timing_derate -$type -late $::env(FLAT_MACRO_LATE) $macros
+  }
+  set stream [open $report a]
+  puts $stream "macro derate     early $::env(FLAT_MACRO_EARLY), late $::env(FLAT_MACRO_LATE)"
+  close $stream
+}
+
 # A load set after the first arrival query reaches no net until its parasitics are read again.
 read_parasitics
 
@@ -192,6 +211,37 @@ foreach {check side} {setup max hold min} {
       || ![regexp "tns $side (-?\\d+\\.\\d+)\n" $text -> total($check)]} {
     fail "$check slack not understood"
   }
+}
+
+# Macro paths
+if {$macro_mode} {
+  set instances [get_cells -hierarchical -filter "ref_name =~ fake*"]
+  if {[llength $instances] != 24} {
+    fail "[llength $instances] macro instances found, 24 expected"
+  }
+  set words {}
+  set missed 0
+  foreach {check side} {setup max hold min} {
+    foreach {direction option} {out -from in -to} {
+      set text [section "macro $check paths $direction" \
+          [list report_checks -path_delay $side $option $instances -format full_clock_expanded -digits 2]]
+      if {![regexp {Startpoint: (\S+)} $text -> from] || ![regexp {Endpoint: (\S+)} $text -> to]
+          || ![regexp {(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+        fail "macro $check paths $direction not understood"
+      }
+      lappend words "$check $direction $slack ps ($from -> $to)"
+      if {$slack < 0} {
+        incr missed
+      }
+    }
+  }
+  set words "derate early $::env(FLAT_MACRO_EARLY) late $::env(FLAT_MACRO_LATE); [join $words {; }];\
+    whole design setup WNS $worst(setup), hold WNS $worst(hold) ps"
+  if {$missed} {
+    fail $words
+  }
+  puts "check_macro_ss: pass $mode/$corner $words"
+  exit 0
 }
 
 # Worst paths

@@ -134,6 +134,9 @@ module ssu_tb;
   localparam int WINDOW = 4;
   localparam int BEAT_COMPARES = 4;
   localparam int FULL_RATE_SPAN = 8;
+  localparam int WORKLOAD_TILE_BEATS = 1400;
+  localparam int WORKLOAD_SETTLE = 150;
+  localparam int WORKLOAD_WINDOW = 1000;
 
   // The core reset reaches the NoC side through its synchronizer, so a burst raised within this
   // time after the reset edge still counts as raised before it.
@@ -850,7 +853,8 @@ module ssu_tb;
   // match, and spans at most max_span B entries beyond the row's previous position (the first
   // entry of its start word for the first beat). A row is kept only when the model charges no
   // beat more than four compares, because a short span alone does not promise that.
-  function automatic bit build_throughput_row(tile_plan plan, int beats, int max_span, output entry_queue_t row);
+  function automatic bit build_throughput_row(tile_plan plan, int beats, int max_span, output entry_queue_t row,
+                                              input int compare_limit = BEAT_COMPARES);
     int span_limit;
     span_limit = max_span;
     if (beats * span_limit > plan.b_length) span_limit = plan.b_length / beats;
@@ -903,15 +907,16 @@ module ssu_tb;
                     full_compares);
         most = 0;
         foreach (beat_compares[b]) if (beat_compares[b] > most) most = beat_compares[b];
-        if (most <= BEAT_COMPARES) return 1'b1;
+        if (most <= compare_limit) return 1'b1;
       end
     end
     return 1'b0;
   endfunction
 
-  function automatic entry_queue_t throughput_row(tile_plan plan, int beats, int max_span);
+  function automatic entry_queue_t throughput_row(tile_plan plan, int beats, int max_span,
+                                                 int compare_limit = BEAT_COMPARES);
     entry_queue_t row;
-    if (!build_throughput_row(plan, beats, max_span, row)) begin
+    if (!build_throughput_row(plan, beats, max_span, row, compare_limit)) begin
       fail($sformatf("no %0d-beat throughput row fits a B fiber of %0d entries", beats, plan.b_length));
     end
     return row;
@@ -1189,14 +1194,14 @@ module ssu_tb;
     end
   endfunction
 
-  function automatic void report_beat_compares(string run, tile_plan plans[$]);
+  function automatic void report_beat_compares(string run, tile_plan plans[$], int limit = BEAT_COMPARES);
     int beats_by_compares[int];
     int most;
     most = 0;
     foreach (plans[n]) count_beat_compares(plans[n], beats_by_compares, most);
     foreach (beats_by_compares[c]) $display("%s: %0d A beats take %0d compares", run, beats_by_compares[c], c);
     $display("%s: at most %0d compares per A beat", run, most);
-    if (most > BEAT_COMPARES) fail($sformatf("%s: an A beat takes %0d compares", run, most));
+    if (most > limit) fail($sformatf("%s: an A beat takes %0d compares", run, most));
   endfunction
 
   function automatic int count_between(int log[$], int first, int last);
@@ -1210,13 +1215,37 @@ module ssu_tb;
     return (at_cycle + 0.5) * clk_period_ns;
   endfunction
 
+  // Log entries in each window of the given length that starts between first and last
+  function automatic int_queue_t window_counts(int log[$], int first, int last, int length);
+    int         counts[];
+    int         held;
+    int_queue_t found;
+    counts = new[last - first + length];
+    foreach (log[i]) if (log[i] >= first && log[i] < last + length) counts[log[i] - first]++;
+    held = 0;
+    for (int c = 0; c < length; c++) held += counts[c];
+    found.push_back(held);
+    for (int start = first + 1; start <= last; start++) begin
+      held += counts[start - first + length - 1] - counts[start - first - 1];
+      found.push_back(held);
+    end
+    return found;
+  endfunction
+
+  function automatic int fewest_at(int_queue_t counts, output int index);
+    index = 0;
+    foreach (counts[i]) if (counts[i] < counts[index]) index = i;
+    return counts[index];
+  endfunction
+
   task automatic run_workload();
-    tile_plan   plans[$];
-    int_queue_t steady;
-    int         first;
-    int         last;
-    int         beats;
-    int         rows;
+    tile_plan plans[$];
+    int       fewest_beats;
+    int       fewest_rows;
+    int       short_windows;
+    bit       wide;
+    int       span;
+    int       compare_limit;
 
     max_cycles = 20000;
     latency_min = 10;
@@ -1224,14 +1253,20 @@ module ssu_tb;
 
     // Rows come in groups of four of one length, so every lane gets the same work. Spans of up to
     // 12 B entries give some beats that take exactly four compares, and the model keeps every beat
-    // within four.
+    // within four. With +wide_beats the beats spread over up to 40 B entries that lie 1 to 3
+    // apart, outside the throughput condition. That run is made by hand and not by the sign-off.
+    wide = $test$plusargs("wide_beats");
+    span = wide ? 40 : FULL_RATE_SPAN + 4;
+    compare_limit = wide ? 64 : BEAT_COMPARES;
+    if (wide) max_cycles = 60000;
     for (int n = 0; n < 5; n++) begin
       tile_plan plan;
       int       queued;
       plan = new_plan(40'h00_0100_0000 + 40'(n * 'h2_0000), 4'hF, 1'(n % 2));
-      spread_b(plan, 256, stim.range(0, 64), 2, 6);
+      if (wide) spread_b(plan, 256, stim.range(0, 64), 1, 3);
+      else spread_b(plan, 256, stim.range(0, 64), 2, 6);
       queued = 0;
-      while (queued < 1024) begin
+      while (queued < WORKLOAD_TILE_BEATS) begin
         int length;
         case (stim.range(0, 19))
           0: length = 4;
@@ -1239,38 +1274,14 @@ module ssu_tb;
           3, 4, 5, 6, 7, 8: length = 2;
           default: length = 1;
         endcase
-        for (int l = 0; l < LANES; l++) plan.rows.push_back(throughput_row(plan, length, FULL_RATE_SPAN + 4));
+        for (int l = 0; l < LANES; l++) plan.rows.push_back(throughput_row(plan, length, span, compare_limit));
         queued += LANES * length;
       end
       plans.push_back(plan);
     end
     queue_tiles(plans);
-
-    // The engine pauses for 16 cycles at the 128th A beat of tile 2, well before the window. With
-    // one beat every four cycles for each lane and one row a cycle out, a lane has no queued work
-    // to spare, so without a pause it loses a gather cycle each time its delay from beat to match
-    // reaches a new high, a start-up effect. After the pause each lane holds a few beats, as in any
-    // sustained stream.
-    //
-    // The sender then idles for 32 cycles. The fill of tile 0 is not hidden, so the port fills the
-    // staging queues during it (about 120 of 128 beats), and at a load of exactly one beat a cycle
-    // that backlog never drains. A lane queue then reaches 32 whenever its share of a row group runs
-    // ahead, and the port stalls for a cycle. The idle cycles bring every lane queue down to about
-    // 24 beats, which leaves room for a group of four-beat rows and still keeps the lanes busy.
-    fork
-      begin
-        while (a_beat_cycles(plans[2]).size() < 128) @(posedge clk);
-        ready_force_low = 4'hF;
-        repeat (16) @(posedge clk);
-        ready_force_low = 4'h0;
-        sender_hold = 1'b1;
-        repeat (32) @(posedge clk);
-        sender_hold = 1'b0;
-      end
-    join_none
-
     wait_idle();
-    report_beat_compares("workload", plans);
+    report_beat_compares("workload", plans, compare_limit);
 
     for (int n = 0; n + 1 < plans.size(); n++) begin
       int_queue_t this_tile;
@@ -1285,32 +1296,50 @@ module ssu_tb;
                to - from - 1, to - from - 1 - count_between(beat_log, from + 1, to));
     end
 
-    // The steady window runs from the 256th A beat of tile 2 to its 256th-last. Tile 2 follows
-    // two tile changes, the next fill is hidden behind it, and the B fiber of tile 3 reaches the
-    // lanes only after the window.
-    steady = a_beat_cycles(plans[2]);
-    first = steady[256];
-    last = steady[steady.size() - 256];
-    beats = count_between(beat_log, first, last);
-    rows = count_between(transfer_log, first, last);
-    $display("steady window: A beats 256 to %0d of tile 2, clk cycles %0d to %0d, %0.3f ns to %0.3f ns",
-             steady.size() - 256, first, last, edge_time(first), edge_time(last));
-    $display("steady window: %0d beats taken, %0d gathered rows sent in %0d cycles", beats, rows, last - first);
-    for (int l = 0; l < LANES; l++) begin
-      int sent;
-      sent = count_between(lane_transfer_log[l], first, last);
-      $display("steady window: lane %0d sent a gathered row in %0d cycles and none in %0d", l, sent, last - first - sent);
+    // Every window of 1000 cycles that starts at least 150 cycles after the first A beat of a tile
+    // and ends by its last A beat counts. Tile 0 is left out, because nothing hides its fill.
+    fewest_beats = WORKLOAD_WINDOW;
+    fewest_rows = LANES * WORKLOAD_WINDOW;
+    short_windows = 0;
+    for (int n = 1; n < plans.size(); n++) begin
+      int_queue_t tile_beats;
+      int         first;
+      int         last;
+      int         beats;
+      int         rows;
+      int         beats_start;
+      int         rows_start;
+      int_queue_t beat_counts;
+      int_queue_t row_counts;
+      tile_beats = a_beat_cycles(plans[n]);
+      first = tile_beats[0] + WORKLOAD_SETTLE;
+      last = tile_beats[tile_beats.size() - 1] + 1 - WORKLOAD_WINDOW;
+      if (last < first) fail($sformatf("tile %0d has no full window, its A beats span %0d cycles", n,
+                                       tile_beats[tile_beats.size() - 1] - tile_beats[0]));
+      beat_counts = window_counts(beat_log, first, last, WORKLOAD_WINDOW);
+      row_counts = window_counts(transfer_log, first, last, WORKLOAD_WINDOW);
+      beats = fewest_at(beat_counts, beats_start);
+      rows = fewest_at(row_counts, rows_start);
+      beats_start += first;
+      rows_start += first;
+      foreach (row_counts[w]) if (row_counts[w] < LANES * WORKLOAD_WINDOW) short_windows++;
+      $display("tile %0d windows: %0d, from clk cycle %0d to %0d", n, last - first + 1, first, last);
+      $display("tile %0d: fewest beats taken %0d (window at clk cycle %0d), fewest gathered rows sent %0d (window at clk cycle %0d, %0.3f ns)",
+               n, beats, beats_start, rows, rows_start, edge_time(rows_start));
+      for (int l = 0; l < LANES; l++) begin
+        int sent;
+        sent = count_between(lane_transfer_log[l], rows_start, rows_start + WORKLOAD_WINDOW);
+        $display("tile %0d: in that window lane %0d sent a gathered row in %0d cycles and none in %0d", n, l, sent,
+                 WORKLOAD_WINDOW - sent);
+      end
+      if (beats < fewest_beats) fewest_beats = beats;
+      if (rows < fewest_rows) fewest_rows = rows;
     end
-    $display("FIGURE beats_per_kcycle %0.1f", 1000.0 * beats / (last - first));
-    $display("FIGURE rows_per_kcycle %0.1f", 1000.0 * rows / (last - first));
-    $display("FIGURE steady_start_ns %0.3f", edge_time(first));
-    $display("FIGURE steady_end_ns %0.3f", edge_time(last));
+    $display("workload: %0d windows below four gathered rows a cycle", short_windows);
 
-    // Full rate is exact: a beat taken in every cycle of the window and a row sent by every lane.
-    if (beats != last - first || rows != 4 * (last - first)) begin
-      fail($sformatf("the steady window has %0d beats and %0d rows in %0d cycles, below one beat and four rows a cycle",
-                     beats, rows, last - first));
-    end
+    // The sign-off goals judge these figures against one beat and four rows a cycle
+    $display("FIGURE beats_per_kcycle %0.1f", 1000.0 * fewest_beats / WORKLOAD_WINDOW);
+    $display("FIGURE rows_per_kcycle %0.1f", 1000.0 * fewest_rows / WORKLOAD_WINDOW);
     finish_run();
   endtask
 
@@ -1610,10 +1639,10 @@ module ssu_tb;
       end
     end
 
-    // The bound of 12 cycles covers rows whose first event lies in their first compare, so the
-    // figure is taken over those. Later compares are timed against the model above.
-    $display("largest latency over every timed row: %0d cycles", worst_any);
-    $display("FIGURE latency_cycles %0d", worst_bound);
+    // Every row timed in the idle unit counts, wherever its first event lies
+    $display("largest latency of a row whose first event lies in its first compare: %0d cycles", worst_bound);
+    $display("FIGURE latency_first_compare_cycles %0d", worst_bound);
+    $display("FIGURE latency_cycles %0d", worst_any);
     finish_run();
   endtask
 
