@@ -120,8 +120,8 @@ The fiber port
 
 A beat is taken at every rising edge of ``clk`` at which ``fib_valid`` and ``fib_ready`` are both
 high. ``fib_ready`` comes from a register and does not depend on ``fib_valid`` or on the kind of
-the beat offered. A beat that the unit cannot use yet is held inside, and ``fib_ready`` falls
-behind it. The sender must keep a beat and its side signals stable until it is taken.
+the beat offered. A beat that the unit cannot use yet is held inside, one more beat is taken
+behind it, and ``fib_ready`` then falls. The sender must keep a beat and its side signals stable until it is taken.
 
 Every beat carries eight entries. Entry ``i`` has its coordinate in ``fib_data[16*i +: 16]`` and
 its BF16 value (for A) or scale (for B) in ``fib_data[128 + 16*i +: 16]``. Coordinates rise
@@ -178,7 +178,8 @@ Tile ``n`` consists of its packet ``P(n)``, its B fiber ``B(n)`` and its ``a_row
 
 The order that keeps the fills hidden sends each next packet right after the current B fiber:
 ``P(0) B(0) P(1) A(0) B(1) P(2) A(1) B(2) ... A(k)``. A packet that arrives after the A rows of the
-previous tile is also legal, and its fill then starts later.
+previous tile is also legal, and its fill then starts later. A packet may come between the beats
+of an A row, and a beat of kind 3 anywhere.
 
 Two tiles may name the same context. The later one then waits for the earlier one to be
 released (see Contexts below). A tile with ``lane_mask`` 0 has no fill, and its B fiber and A rows
@@ -244,7 +245,8 @@ Errors
 ``te_err`` is set on every transfer of every row of a tile whose fill failed. A fill fails when
 any of its read data beats returns a response other than OKAY, or when ``tile_base`` is not a
 multiple of 32 bytes. A misaligned tile is not read at all. In a transfer with ``te_err`` set the
-dense elements are undefined, and the A value and B scale are still those of the match.
+dense elements are undefined, and the A value and B scale are still those of the match. An empty
+transfer is all zero with ``te_err`` set as well.
 
 Contexts
 --------
@@ -256,10 +258,12 @@ tile.
 
 * A context is in use from the packet that names it until its tile is released. A tile is released
   when its fill is done (at once for mask 0 or a misaligned base), all its A rows have been taken
-  at the port and every masked lane has sent the ``te_last`` transfer of every row it was given.
+  at the port and every row given to a masked lane has left that lane for its output queue. Rows
+  waiting there do not hold the release.
 * A packet is taken as soon as a descriptor is free. Its fill starts once every earlier fill has
   started and its context has been released by the previous tile that used it.
-* A B fiber is held at the port until its context has been released.
+* A B fiber waits for its context to be released. Its first beat and the beat behind it are
+  taken, and the rest wait at the port.
 * A lane sends nothing of a row before the fill of the row's tile is done.
 
 Where requests meet
@@ -301,8 +305,8 @@ Each fill reads ``ceil(b_length / 2)`` beats of 32 bytes from ``tile_base`` upwa
 holds dense row ``2k`` in ``rdata[127:0]`` and row ``2k+1`` in ``rdata[255:128]``, element ``e`` of a
 row at ``[16*e +: 16]``. The reads are INCR bursts with ``arsize`` 5 and ``arburst`` 1, split so that
 no burst crosses a 4 KB boundary, so a fill takes one or two bursts. The manager uses one ID (it
-has no ID port), keeps at most two bursts outstanding and takes the data in order. ``rready`` can
-be low while the crossing FIFO is full. ``rlast`` ends a burst. While ``arvalid`` is low,
+has no ID port), keeps at most two bursts outstanding and takes the data in order. ``rready`` is
+low only during a NoC reset and while the crossing FIFO is full. ``rlast`` ends a burst. While ``arvalid`` is low,
 ``araddr``, ``arlen``, ``arsize`` and ``arburst`` are 0.
 
 The interconnect port that the manager is attached to must be reset together with
@@ -321,11 +325,12 @@ Core reset
 Let ``R`` be the first ``clk`` edge at which ``rst_n`` is sampled low. From edge ``R+1`` until the
 reset ends, ``fib_ready`` and ``te_valid`` are low, and all core state is cleared: descriptors,
 contexts, queues and the lanes. Let ``E`` be the first edge at which ``rst_n`` is sampled high
-again. ``fib_ready`` is high again by edge ``E+2``, and a beat taken then is handled as on a new
-unit. The sender starts again with a packet.
+again. ``fib_ready`` rises at edge ``E+1``, so the first beat can be taken at edge ``E+2``, and it is
+handled as on a new unit. The sender starts again with a packet.
 
-The core reset is passed to the NoC side. There, no new burst is issued, an address already
-offered stays until it is accepted, and the data of every burst already issued is taken with
+The core reset is passed to the NoC side through a synchronizer, so a burst can still be issued up
+to the third ``noc_clk`` edge after edge ``R+1``. After that no new burst is issued, an address
+already offered stays until it is accepted, and the data of every burst already issued is taken with
 ``rready`` high and dropped. Fills from the new tiles start only when that is done.
 
 NoC reset
@@ -359,18 +364,22 @@ further compare drops from both windows every entry that is not above the smalle
 window maxima (pads take no part in a maximum) and refills them in order. A row closes in the
 compare that drops its last real entry, or in its first compare when it has no real entry. Once
 the B fiber has no real entry left, the rest of the row is dropped one beat a compare, and the row
-closes in the compare that drops its last beat.
+closes in the compare that drops its last beat. Each such compare drops what is left of the beat
+that holds the oldest A entry still in the row.
 
-The bound of 12 cycles therefore holds for every row whose first match lies in its first compare
-and for every row without nonzeros. A row that waits for earlier rows, for a fill, for credits or
-for ``te_ready`` is later by exactly those cycles.
+A row therefore reaches the tensor engine within 12 cycles only when its first match lies in its
+first compare, or when it has no nonzeros. Every later compare adds a cycle. For example, with a
+B fiber of the even coordinates 0 to 510, the row {10, 12} starts at word 0. Its first compare
+holds A {10, 12} against B {0, 2, 4, 6} and finds nothing, both matches come in compare 2, and
+its first transfer is taken 13 cycles after its beat. A row that waits for earlier rows, for a
+fill, for credits or for ``te_ready`` is later by exactly those cycles.
 
 Throughput
 ----------
 
 With all four lanes in the mask and ``te_ready`` held high, the unit takes one beat a cycle and
-delivers four gathered rows a cycle when every A beat has eight real entries of which four match,
-and these conditions hold:
+delivers close to four gathered rows a cycle when every A beat has eight real entries of which
+four match, and these conditions hold:
 
 * Every A beat takes at most four compares under the rule given in Latency. The unit is built with
   ``WINDOW`` 4, so a beat of eight real entries takes at least two compares (one for each half), and
@@ -380,5 +389,13 @@ and these conditions hold:
   32, 33, 36} takes two compares and gives four matches.
 * No row is longer than 32 beats. A longer row fills its lane's queue and the port then runs at
   about a quarter of the rate until the row has drained.
-* Each tile is gathered for at least 256 cycles plus the NoC latency, so that the fill of the next
-  tile is hidden.
+* Each tile is gathered for at least 256 cycles plus the NoC latency (from a fill's first read
+  address to its first data beat), so that the fill of the next tile is hidden.
+
+Under these conditions the port and the four lanes run at exactly the same rate, so a lane never
+has work queued to spare. A lane idles for a cycle when its match FIFO runs dry, which happens
+when a beat's matches come in later compares than those of the beats before it, or when a new row
+starts with the FIFO nearly empty. The lost cycle is not made up while the load lasts, so a lane
+sends a gathered row in all but a few cycles of every thousand, most of them early in a tile.
+Outside the conditions the rate falls with the compares that a beat takes, because a lane
+compares one window a cycle.

@@ -206,7 +206,9 @@ Both levels are built to this boundary.
 port               dir  width  meaning
 =================  ===  =====  ===========================================================
 ``clk``            in   1
-``rst_n``          in   1      the top's registered reset, registered once more in the lane
+``rst_n``          in   1      the top's registered reset, registered once more in the lane.
+                               Outputs are low from the edge after that register goes low,
+                               and beats are taken from the edge after it goes high
 ``scan_en``        in   1
 ``scan_in``        in   4      not used in RTL, chains are stitched after synthesis
 ``scan_out``       out  4      tied to 0 in RTL
@@ -232,6 +234,10 @@ port               dir  width  meaning
 ``out_credit``     in   1      pulse for each row the top has moved on
 =================  ===  =====  ===========================================================
 
+``out_last``, ``out_err``, ``out_context`` and ``out_data`` are 0 while ``out_valid`` is low. An
+input field is ignored where the table gives it no meaning for the beat (``beat_first`` of a B
+beat, ``beat_word`` of an A beat after the first), and while its valid is low.
+
 The beat bus is driven from the trunk register and the fill bus from a register in ``ssu_fill``.
 All lane inputs are registered at the lane's pins before any use, and all lane outputs come from
 registers. The lane's rules are:
@@ -246,7 +252,7 @@ registers. The lane's rules are:
 * ``ctx_ready[c]`` and ``ctx_error[c]`` are held for the context's whole use. ``ctx_ready[c]``
   rises only after the last fill row of ``c`` has been sent and falls when ``c`` is released. The
   gather sends nothing of a context before its ``ctx_ready`` is high after the input register, and
-  sets ``out_err`` from ``ctx_error``.
+  sets ``out_err`` from ``ctx_error``. ``ctx_error[c]`` counts only while ``ctx_ready[c]`` is high.
 * The top's queue holds 6 rows and the lane starts with 6 output credits, which keeps the queue
   from overflowing. The loop from a row leaving the queue to the row that its credit releases is
   five edges (the top's credit register, the lane's input register, the credit count, the dense
@@ -259,7 +265,9 @@ Latency
 -------
 
 In an idle unit the first row gathered for a beat is taken by the tensor engine 12 edges after
-the fiber port takes the beat, for a row whose first match lies in its first compare.
+the fiber port takes the beat, for a row whose first match lies in its first compare. Each later
+compare adds a cycle, so a row whose first match lies in compare ``k`` takes ``11 + k`` cycles and
+misses the specification's bound when ``k`` is above 1.
 
 ====  ===================================================================================
 edge  event
@@ -300,9 +308,18 @@ the port's full rate. The intersector then has four compares for each beat. At `
 takes at least two compares, one for each half, and four compares cover a beat that spans at
 most eight B entries beyond the row's previous position. Every compare drops at least one whole
 window, so of four compares two can empty the A window and two the B window. This is the
-condition that the interface specification states with the target (Throughput). It is tighter
-than at ``WINDOW`` 8, which covered 32 B entries a beat, and it is the price of the smaller
-lane.
+condition that the interface specification states with the target (Throughput). At ``WINDOW`` 8
+a beat keeps the full rate only with at most two compares (about 16 B entries), because each
+compare that moves the B window by a whole word takes the B store's one read a cycle and a new row
+needs two reads of its own.
+
+The full rate leaves no margin. The port and the four gathers run at exactly one beat and four
+rows a cycle, so a lane never has work queued to spare. When a beat's matches come in later
+compares than those of the beats before it, or a new row starts with the match FIFO nearly
+empty, the FIFO runs dry for a cycle and the lane idles. That cycle is not made up while the load
+lasts, so the unit delivers a few rows fewer than four a cycle in a window of 1000 cycles, most of
+them early in a tile when the lanes start empty. Queued work that would cover these cycles can
+only be built by holding matches back, which the 12-cycle latency does not allow.
 
 A row enters its lane's queue at one beat a cycle and leaves at one beat every four cycles.
 When n beats of a row have arrived, about three quarters of them are still waiting, and a
@@ -589,8 +606,8 @@ Known risks
 6. The top's logic grows with the output queues (4 lanes of 6 rows, about 3,900 flops), the
    crossing FIFO (about 2,100 flops) and the B word index (1,024 flops), which puts its 16,000-cell
    estimate at risk. The placed count also runs 15 to 20% above the synthesized one.
-7. The throughput goals are the full rate with no margin. Any lost cycle at a tile change shows
-   in the measured rates.
+7. The throughput goals are the full rate with no margin. Any lost cycle shows in the measured
+   rates, and a lane cannot make one up while the load lasts (see Throughput).
 
 Review cases
 ------------

@@ -41,16 +41,16 @@ one thread), on the build machine.
      - clk cycles
      - time (s)
    * - ``workload``
-     - five tiles of 1,024 A beats on all four lanes, built to the throughput condition. The
-       steady window of tile 2 must take one beat and send four gathered rows in every cycle. Before
-       the window the tensor engine pauses for 16 cycles and the sender idles for 32, so the
-       staging queues no longer hold the backlog of the first tile's fill (record r12). It prints
-       the throughput figures.
-     - 5,834
-     - 0.51
+     - five tiles of 1,400 A beats on all four lanes, built to the throughput condition, with
+       ``te_ready`` high and no pause. It counts beats and gathered rows in every window of 1,000
+       cycles from 150 cycles after the first A beat of tiles 1 to 4 to their last A beat, and
+       prints the fewest of each as the throughput figures, which the sign-off goals judge. With
+       ``+wide_beats`` (not a sign-off run) the beats spread over up to 40 B entries instead.
+     - 7,710
+     - 0.35
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
-       the latency figure. Also rows that run past the end of short B fibers and end in the drain,
+       the latency figure, the largest over all of them. Also rows that run past the end of short B fibers and end in the drain,
        rows that must put ``te_last`` on their last match, trains of rows on one lane, and one-beat
        rows beside a busy lane (see Timing checks).
      - 18,929
@@ -434,7 +434,8 @@ half as long.
 Gaps
 ----
 
-* Timing is checked exactly only in the ``latency`` run and in the throughput windows. Rows that
+* Timing is checked exactly only in the ``latency`` run. The throughput windows are counted, and
+  only the sign-off goals judge them. Rows that
   wait for B-store writes, fills, credits or ``te_ready`` are checked for content and order, not
   for their cycle.
 * The bench does not check that a match goes out early only when its lane would otherwise idle,

@@ -13,8 +13,11 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is signed off at both levels by the release run of record r28. RTL is frozen (commit
-4440fcb, `doc/plan.rst`, RTL freeze).
+The layout was signed off at both levels by the release run of record r28, and RTL is frozen
+(commit 4440fcb, `doc/plan.rst`, RTL freeze). The testbench now judges throughput without pauses
+and latency over every row of an idle unit, and both miss their goals (see Targets and results).
+Paths into and out of the SRAM macros are timed on the kit's typical macro views with a 10%
+derate, so their SS figures are estimates.
 
 ## Release
 
@@ -40,18 +43,21 @@ which differs from this run's, so a clean build of the current flow makes a top 
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run of release 1.0 (commit 56bf2c2, record
+Every layout figure below comes from the `make signoff` run of release 1.0 (commit 56bf2c2, record
 r28): the lane's and the top's whole sign-off runs, flat timing and the IR sum on those runs, and
 our own checks on the final databases. The utilization and channel rows are the frozen
-floorplan's, which the run's floorplan checks passed. Bench figures are the same at both levels.
+floorplan's, which the run's floorplan checks passed. The throughput and latency figures come from
+`make bench` at commit aba8af7, whose testbench first judged them this way; the RTL is that of
+release 1.0.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| throughput, beats per 1000 cycles | at least 1000 | 1000 (bench, workload run; gate level too) | met |
-| throughput, gathered rows per 1000 cycles | at least 4000 | 4000 (bench, workload run) | met |
-| latency, port to port, idle unit | at most 12 cycles | 12 (bench, latency run) | met |
-| setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met |
-| setup and hold, both modes, SS and FF, top | closed | setup +3.0 ps, hold +2.7 ps (sign-off, extracted) | met |
+| throughput, beats per 1000 cycles | at least 1000, under the conditions below | 1000 in the worst window (bench, workload run) | met |
+| throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3996 in the worst window, and all 1008 windows below 4000 (bench, workload run) | missed: a lane that idles for a cycle when its match FIFO runs dry never makes the cycle up |
+| latency, port to port, idle unit | at most 12 cycles | 29 over the 71 rows timed in an idle unit; 12 for the 26 rows whose first match lies in their first compare, 11 + k for a first match in compare k (bench, latency run) | missed for every row whose first match lies after its first compare |
+| setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
+| setup and hold, both modes, SS and FF, top | closed | setup +3.0 ps, hold +2.7 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
+| setup and hold of the macro paths at SS, macros at the kit's slow-to-typical ratio | closed | not yet run on a final layout (`make check-macro-ss`) | open |
 | flat timing across the levels | closed | both modes at both corners pass: func setup +3.02 ps (slow), hold +2.73 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
 | slew, capacitance, fanout | within Liberty and SDC | none over at either level (sign-off's electrical checks), the lanes' input pins with their 320 ps limit included | met |
 | clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.4 ps, 44.6 ps | met |
@@ -63,6 +69,25 @@ floorplan's, which the run's floorplan checks passed. Bench figures are the same
 | no 256x128 macro | none in any netlist or database | none in 32 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
+
+The throughput figures hold under the conditions of the interface specification (Throughput): all
+four lanes in the mask, `te_ready` held high, every A beat eight real entries of which four
+match, at most four compares a beat (at `WINDOW` 4, a beat within eight B entries of the row's
+previous position), rows of at most 32 beats, and tiles gathered long enough to hide the next
+fill. A window counts from 150 cycles after a tile's first A beat to its last A beat, tiles 1 to 4.
+Outside the conditions the rate falls with the compares that a beat takes. Beats of eight
+entries with four matching, spread over 4 to 40 B entries of a fiber whose coordinates lie 1 to 3
+apart (up to 11 compares a beat), gave 630 to 657 beats and 2590 to 2702 gathered rows in the
+worst windows of tiles 1 to 4 (`+test=workload +wide_beats` with seeds 1 to 3, run by hand at
+commit aba8af7, not a sign-off run).
+
+Sign-off times the SRAM macros on the kit's Liberty files, which are characterized at 0.7 V and
+25 C only. In both levels' constraints the macros take a derate of 1.10 late and 0.90 early in
+place of an SS view, so every setup and hold figure above that involves a macro path is an
+estimate. The kit's own RVT buffers and flip-flops slow by 1.22 to 1.60 from TT to SS
+(`scripts/kit_corner_ratio.py`). `make check-macro-ss` times every path into and out of the 24
+macros at SS with the macros derated by that range and the 5% on-chip variation (1.160 early,
+1.680 late).
 
 ## What is closed and what is open
 
@@ -78,6 +103,11 @@ in groups, and coverage in CI.
 
 Open:
 
+- Gathered rows per 1000 cycles: 3996 against 4000 in the worst window (see Targets and results),
+  listed in `signoff/pending`.
+- Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`.
+- Macro paths at SS with the macros at the kit's slow-to-typical ratio: not yet timed on a final
+  layout.
 - No uninterrupted clean `make signoff` of the release commit has been made. Record r28 was
   restarted once after the top's first route (see Release), and the one uninterrupted clean run
   of the files before the clock slew fix (record r27) missed one clock slew at the top.
@@ -127,6 +157,7 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 | `make check-floorplan-lane`, `make check-floorplan-top` | the placed database against the floorplan and scan targets |
 | `make pictures`, `make pictures-routed` | the layout pictures in `runs/` |
 | `make checks` | our own checks: four-state reset simulation, lane scan shift, SLVT share, cells as placed (each has a `-bad` target that shows it failing on a wrong input) |
+| `make check-macro-ss` | the macro paths of both sign-off runs at SS, flat, with the macros at the kit's slow-to-typical ratio (`-bad` target: three times slower) |
 
 A stage is rebuilt when the content of its inputs changes. Every OpenROAD stage runs on a fixed
 thread count, because repair and the detailed router give other results at another count (record
