@@ -54,7 +54,9 @@ counted into every arc (about 25 ps on ASAP7). The session reads the final extra
 top's session also reads the lanes' own model of the same corner, so the top's setup, hold and
 clock-to-output arcs are taken against ``clk`` and ``noc_clk`` at the block's pins, through the
 built trees and the lanes. The kit's SRAM Liberty files are typical only, and timing on macro
-paths at the slow corner is an estimate. ``write_timing_model`` gives the input pins no slew limit,
+paths at the slow corner is an estimate. With the macros derated by the kit's own RVT range from
+TT to SS (1.160 early and 1.680 late, ``make check-macro-ss``), the staging register files' read
+into the trunk's start-word register misses setup by 102.5 ps at the slow corner. ``write_timing_model`` gives the input pins no slew limit,
 so the flow adds ``max_transition : 320`` to every input pin of each model, the kit's limit for
 the cells behind them. The chip must keep the slew at the block's inputs within it.
 
@@ -67,10 +69,10 @@ fast corner's hold at the AXI4 inputs 7.7 ps better than sign-off's (record r24)
 in a session of its own, read the parasitics before the SDC, or give each corner its own register
 as the flow's ``flow/scripts/port_reference.tcl`` does.
 
-The figures below were read from the views that ``make signoff`` of release 1.0 wrote (record
-r28), with ``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. Both
-levels passed sign-off in that run, and the lane's timing models equal those that the top's build
-read. The clock-to-output times are those of each model's smallest load (1.44 fF).
+The figures below were read from the views that ``make signoff`` wrote in record r29, with
+``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. In that run the
+lane passed sign-off, and the top's sign-off passed every check but its throughput and latency
+goals. The lane's timing models equal those that the top's build read. The clock-to-output times are those of each model's smallest load (1.44 fF).
 
 =================  ============================================  ============================================
 view               ``ssu_lane``                                  ``ssu_top``
@@ -78,10 +80,10 @@ view               ``ssu_lane``                                  ``ssu_top``
 LEF                587 pins, VDD and VSS on M6, one obstruction  1,280 pins, VDD and VSS on M9, one
                    on each of M1 to M6                           obstruction on each of M1 to M9
 Liberty            585 signal pins, 169 clock-to-output arcs     1,278 signal pins, 721 clock-to-output arcs
-clock-to-output    346 to 511 ps slow, 257 to 373 ps typical,    436 to 1,185 ps slow, 319 to 888 ps typical,
-at 1.44 fF         205 to 294 ps fast                            253 to 717 ps fast
-netlists           22,178 instances, 218,935 with fillers        33,065 instances (four of them lanes),
-                   and taps                                      1,845,556 with fillers and taps
+clock-to-output    346 to 511 ps slow, 257 to 373 ps typical,    435 to 1,210 ps slow, 319 to 908 ps typical,
+at 1.44 fF         205 to 294 ps fast                            252 to 733 ps fast
+netlists           22,178 instances, 218,935 with fillers        33,087 instances (four of them lanes),
+                   and taps                                      1,845,510 with fillers and taps
 withdrawn macro    none in either netlist, the LEF or a model    none in either netlist, the LEF or a model
 =================  ============================================  ============================================
 
@@ -107,26 +109,26 @@ The worst pin of each interface is given. For an input, the time used inside is 
 constraint plus the mean arrival, and the hold margin is the mean arrival less the hold constraint
 and the 8 ps hold uncertainty, since data may change at the mean arrival. For an output, the time
 used inside is the model's clock-to-output at the SDC's load of 4 fF less the mean arrival. The
-mean clock arrival at the registers is 609.5 ps for ``clk`` and 328.0 ps for ``noc_clk`` at SS
-(the release build, record r28).
+mean clock arrival at the registers is 613.2 ps for ``clk`` and 327.9 ps for ``noc_clk`` at SS
+(the build of record r29).
 
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
 interface              pins  setup   hold   clock to     inside  budget  margin  hold margin
                              (ps)    (ps)   output (ps)  (ps)    (ps)    (ps)    (ps)
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
-fiber port, inputs     260   -205.7  495.4               403.8   520     116.2   106.1
-``fib_ready``          1                    875.1        265.6   520     254.4
-``te_ready``           4     -309.6  499.9               300.0   520     220.0   101.6
-tensor-engine outputs  652                  845.9        236.4   520     283.6
-AXI4 inputs            261   178.7   261.6               506.7   615     108.3   58.4
-AXI4 outputs           55                   581.3        253.3   615     361.7
-``rst_n``              1     -367.8  428.0               241.7   470     228.3   173.5
-``noc_rst_n``          1     211.6   42.9                539.6   715     175.4   277.1
+fiber port, inputs     260   -207.9  503.9               405.4   520     114.6   101.3
+``fib_ready``          1                    885.6        272.3   520     247.7
+``te_ready``           4     -328.0  501.6               285.2   520     234.8   103.7
+tensor-engine outputs  652                  846.2        233.0   520     287.0
+AXI4 inputs            261   194.3   260.8               522.2   615     92.8    59.1
+AXI4 outputs           55                   579.4        251.5   615     363.5
+``rst_n``              1     -368.1  428.7               245.1   470     224.9   176.6
+``noc_rst_n``          1     198.1   57.3                526.0   715     189.0   262.6
 =====================  ====  ======  =====  ===========  ======  ======  ======  ===========
 
 The reset budgets take the specification's 500 ps outside. ``noc_rst_n`` is timed against
 ``noc_clk``, whose period is 1,250 ps. Sign-off checks the same budgets on the extracted layout in
-every mode and at every corner (its ``slack`` check), and passed them in record r28. The AXI4
+every mode and at every corner (its ``slack`` check), and passed them in record r29. The AXI4
 inputs have the least margin in both directions, so the chip must neither launch them later than
 the budget nor earlier than the mean arrival.
 
@@ -234,7 +236,8 @@ the top's grid into ``signoff/ssu_top.bumps.toml``, and a chip with another patt
 with its own pitch. The drop in the chip's grid above M9 is outside the 2%. The lane's sources are
 its M6 supply pins, where the top's M7 straps meet them.
 
-Power is taken at the activity of the testbench's sustained workload (four gathered rows a cycle),
+Power is taken at the activity of the testbench's sustained workload (close to four gathered rows
+a cycle),
 which sign-off reads at the typical corner. For IR analysis each macro is taken as accessed in
 each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and 4 mW per
 ``fakeram7_64x256``, which is 76 mW of macro power for the block.
@@ -242,12 +245,12 @@ each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and 4 mW pe
 ===========================  ==========================  ===========================================
 figure                       value                       run
 ===========================  ==========================  ===========================================
-power of one lane            40.6 mW                     lane sign-off, record r28
-power of the block           214.5 mW (four lanes in     top sign-off, record r28
+power of one lane            40.9 mW                     lane sign-off, record r29
+power of the block           215.4 mW (four lanes in     top sign-off, record r29
                              it)
-IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r28
-IR drop, top                 0.976% VDD, 0.944% VSS      top sign-off, record r28
-IR drop, both levels         1.306% VDD, 1.214% VSS      ``make check-ir-sum``, record r28
+IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r29
+IR drop, top                 0.999% VDD, 0.945% VSS      top sign-off, record r29
+IR drop, both levels         1.330% VDD, 1.215% VSS      ``make check-ir-sum``, record r29
 ===========================  ==========================  ===========================================
 
 These power and IR figures are estimates. The kit's SRAM Liberty files are typical only and carry

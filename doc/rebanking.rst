@@ -51,7 +51,7 @@ the tensor engine takes the row         edge 12              edge 12
 
 A row whose first match lies in its first compare therefore still reaches the tensor engine 12
 cycles after its first beat, and a row whose first event lies in compare ``k`` after ``11 + k``
-cycles, as the Owerri-SSU interface specification (Latency) requires.
+cycles, as the Owerri-SSU interface specification (Latency) states.
 
 Area and power
 --------------
@@ -100,6 +100,9 @@ both levels, sum per rail   r17     1.681 / 1.431%   within the 2%
 ``ssu_lane``                r28     0.330 / 0.270%   release 1.0
 ``ssu_top``                 r28     0.976 / 0.944%   release 1.0
 both levels, sum per rail   r28     1.306 / 1.214%   within the 2%
+``ssu_lane``                r29     0.330 / 0.270%   the hand-off views
+``ssu_top``                 r29     0.999 / 0.945%   the hand-off views
+both levels, sum per rail   r29     1.330 / 1.215%   within the 2%
 ==========================  ======  ===============  ====================================
 
 One of the lane's first hot spots belonged to the dense tile. The VSS drop of the first run in
@@ -137,7 +140,9 @@ Verification
 
 The ``latency`` run of the testbench times every row sent into an idle unit against ``11 + k``
 from the reference model, cycle for cycle, and each row of a train on one lane against the row
-ahead (Owerri-SSU verification, Timing checks). Every run also checks the content of each
+ahead (Owerri-SSU verification, Timing checks). At commit a4ec272 its figure was the largest over
+the rows whose first match lies in their first compare, and it is now the largest over every
+idle row. Every run also checks the content of each
 gathered row. The memory model returns each dense element as a hash of its byte address, so a
 half row in the wrong macro or from the wrong buffer fails the scoreboard.
 
@@ -158,9 +163,13 @@ passed, and the ``latency`` run printed, among its timed rows::
 idle rows timed against the model           71, all equal to the model
 idle rows in their first compare            26, all 12 cycles
 rows in trains timed against the row ahead  140, all as expected
-latency figure                              12 cycles
+largest latency over the idle rows          29 cycles
 bench check                                 16 of 16 items passed
 ==========================================  ===========================
+
+The rebanking keeps the latency of the 256x128 design, and the rows whose first match lies after
+their first compare miss the specification's 12 cycles in both, by one cycle for each later
+compare.
 
 The withdrawn-macro check (``make check-256x128``) fails when a netlist, DEF, LEF or list of LEF
 files names ``fakeram_256x128``, or when a database holds it as a master or an instance. We ran
@@ -170,13 +179,12 @@ and database, and on the lane's views (both netlists and the LEF), and it passed
 
 The same check runs in every whole sign-off run of the top, and ``make signoff`` runs the
 withdrawn-macro check over the whole build once every level is final. In the ``make signoff`` run
-of release 1.0 (record r28, commit 56bf2c2, whose RTL is that of commit 4440fcb and whose model
-and testbench are those of commit 1bf204f), the ``latency`` run of the top's sign-off timed 71
-idle rows, all equal to the model, 26 of them in their first compare at 12 cycles, and 140 rows
-in trains, all as expected, and gave
-the figure ``latency_cycles 12``. The top's bench check passed 16 of 16 items. ``make
-check-256x128`` passed on the 32 netlists, DEFs and databases of both levels in that build, the
-final ones among them, and ``make view-summary`` found no ``fakeram_256x128`` in either level's
-netlists, LEF or Liberty models.
+of record r29 (commit 80002f3, whose RTL is that of commit 4440fcb), the ``latency`` run of the
+top's sign-off timed 71 idle rows, all equal to the model, 26 of them in their first compare at
+12 cycles, and 140 rows in trains, all as expected, and gave the figures ``latency_cycles 29``
+and ``latency_first_compare_cycles 12``. The top's bench check passed 16 of 16 items, and its
+latency goal is open at 29 cycles. ``make check-256x128`` passed on the 33 netlists, DEFs and
+databases of both levels in that build, the final ones among them, and ``make view-summary``
+found no ``fakeram_256x128`` in either level's netlists, LEF or Liberty models.
 
 The IR figures above are taken from the records named and were not measured again for this note.

@@ -79,6 +79,12 @@ r28     ssu_top     global route *24  -32.2       -98.7        +2.2 SS   0      
 r28     ssu_top     routed *24        -22.0       -88.2        -23.2 FF  0            0         497.2 x 249.5             25,666 / \-
 r28     ssu_top     ECO final *24     +3.0        0            +2.7 FF   0            0         497.2 x 249.5             25,666 / 33,057
 r28     ssu_top     sign-off *24      +3.0        0            +2.7 FF   0            0         497.2 x 249.5             25,666 / 33,057
+r29     ssu_lane    sign-off *25      +18.2       0            +5.4 FF   0            0         85.6 x 162.3              20,301 / 22,173
+r29     ssu_top     tree stage *25    -30.9       -30.9        +2.6 FF   \-           \-        497.2 x 249.5             25,666 / 32,642
+r29     ssu_top     global route *25  -12.5       -31.2        +1.4 FF   0            \-        497.2 x 249.5             25,666 / \-
+r29     ssu_top     routed *25        -7.1        -26.1        -22.1 FF  0            0         497.2 x 249.5             25,666 / \-
+r29     ssu_top     ECO final *25     +7.0        0            +3.1 FF   0            0         497.2 x 249.5             25,666 / 33,079
+r29     ssu_top     sign-off *25      +7.0        0            +3.1 FF   0            0         497.2 x 249.5             25,666 / 33,079
 ======  ==========  ================  ==========  ===========  ========  ===========  ========  ========================  ==================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -98,7 +104,8 @@ clean run of release 1.0, resumed at the top's ECO after the lane edge fix, reco
 run cut off in the top's route and the lane's tree stage traced to its last legalization, record
 r27 an uninterrupted clean run whose top missed one clock slew at the typical corner, record r28
 the top's clock drivers sized at the typical corner in the ECO, in a run restarted after the top's
-first route.
+first route, record r29 the testbench's throughput and latency figures judged as the targets
+state and the macro paths at the kit's slow-to-typical ratio.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -164,3 +171,7 @@ failed on one pin's slew at TT (61.03 ps) (record r27).
 \*24 ``make signoff`` on a clean clone of commit 06527cd, updated to commits 338cbdf and 56bf2c2
 before the top's ECO, stopped after the top's first detailed route and started again; the ECO
 final row is the final stage's extraction, the sign-off row the top's sign-off run (record r28).
+
+\*25 ``make signoff`` on a clean clone of commit 2e1257d, updated to commit 80002f3 during the
+lane's build and not stopped; the sign-off row is the top's sign-off run, ``SIGNOFF OPEN`` on its
+throughput and latency goals (record r29).

@@ -13,42 +13,34 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The layout was signed off at both levels by the release run of record r28, and RTL is frozen
-(commit 4440fcb, `doc/plan.rst`, RTL freeze). The testbench now judges throughput without pauses
-and latency over every row of an idle unit, and both miss their goals (see Targets and results).
-Paths into and out of the SRAM macros are timed on the kit's typical macro views with a 10%
-derate, so their SS figures are estimates.
+The design is not signed off. The latest `make signoff` (record r29, commit 80002f3) gave
+`SIGNOFF PASS` at `ssu_lane` and `SIGNOFF OPEN` at `ssu_top`, whose two throughput and latency
+goals are missed and listed in `signoff/pending`, and our own macro-path check at the kit's
+slow-to-typical ratio failed on the staging register files. RTL is frozen (commit 4440fcb,
+`doc/plan.rst`, RTL freeze).
 
 ## Release
 
-Release 1.0 is commit 56bf2c2 (tag `v1.0`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` gave
-`SIGNOFF PASS` at `ssu_lane` and at `ssu_top`, and all 20 of its steps passed, our own checks
-among them (record r28). The run began on a clean clone of commit 06527cd, which the clone left
-for commits 338cbdf and 56bf2c2 before the top's ECO began. It was stopped once, right after the
-top's first detailed route, because the sub-make building the top had read the makefiles of
-commit 06527cd, and `make signoff` was started again in the same clone: every stage before the
-top's ECO hashed alike and was kept, and the top's ECO, final stage, both sign-off runs, the views
-and our own checks were built by commit 56bf2c2. No uninterrupted clean run of that commit has
-been made. Release 1.0 stood on commit 65f693a (record r25) until this run; the uninterrupted
-clean run of that commit's files (record r27) missed one clock slew at the top.
+Release 1.0 is commit 56bf2c2 (tag `v1.0`), whose `make signoff` gave `SIGNOFF PASS` at both
+levels (record r28). Its testbench measured throughput after a pause of the tensor engine and of
+the sender, and took the latency figure only over rows whose first match lies in their first
+compare, and its sign-off timed the SRAM macros on their typical views with a 10% derate. Judged
+as the targets state, the same RTL misses both testbench goals and one macro path, so release
+1.0 is not signed off either.
 
-Three later commits change the flow without being part of the release. Commit f34eaab legalizes
-the lane's tree stage in a session of its own, which wrote the same lane database as this run byte
-for byte in two trials. Commit a8906fc drops the top ECO's first attempt at routing only the
-changed nets, which stopped in this run after 25 minutes before the route from the guides that
-built the release. Commit cff46af makes the top's tree stage take the register files in name
-order: in the order of their object handles, which follows memory addresses, a second run of the
-stage on this run's placed top gave another database. With it, two runs gave the same database,
-which differs from this run's, so a clean build of the current flow makes a top of its own.
+The hand-off views are those of record r29: `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` on a clean
+clone of commit 2e1257d, updated during the lane's build to commit 80002f3, which changes only
+`runs/signoff.csv`, and not stopped. It ran for 4 hours 27 minutes, and 21 of its 22 steps passed
+or are open. The failed step is `macro-ss-func`, listed under `macro_ss` in `signoff/pending`. Its
+RTL, flow and layout scripts are those of release 1.0 with the three flow commits after it
+(f34eaab, a8906fc and cff46af).
 
 ## Targets and results
 
-Every layout figure below comes from the `make signoff` run of release 1.0 (commit 56bf2c2, record
-r28): the lane's and the top's whole sign-off runs, flat timing and the IR sum on those runs, and
-our own checks on the final databases. The utilization and channel rows are the frozen
-floorplan's, which the run's floorplan checks passed. The throughput and latency figures come from
-`make bench` at commit aba8af7, whose testbench first judged them this way; the RTL is that of
-release 1.0.
+Every figure below comes from record r29: the lane's and the top's whole sign-off runs, flat
+timing, the IR sum and the macro-path check on those runs, and our own checks on the final
+databases. The utilization and channel rows are the frozen floorplan's, which the run's floorplan
+checks passed. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -56,17 +48,17 @@ release 1.0.
 | throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3996 in the worst window, and all 1008 windows below 4000 (bench, workload run) | missed: a lane that idles for a cycle when its match FIFO runs dry never makes the cycle up |
 | latency, port to port, idle unit | at most 12 cycles | 29 over the 71 rows timed in an idle unit; 12 for the 26 rows whose first match lies in their first compare, 11 + k for a first match in compare k (bench, latency run) | missed for every row whose first match lies after its first compare |
 | setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
-| setup and hold, both modes, SS and FF, top | closed | setup +3.0 ps, hold +2.7 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
-| setup and hold of the macro paths at SS, macros at the kit's slow-to-typical ratio | closed | not yet run on a final layout (`make check-macro-ss`) | open |
-| flat timing across the levels | closed | both modes at both corners pass: func setup +3.02 ps (slow), hold +2.73 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
+| setup and hold, both modes, SS and FF, top | closed | setup +7.0 ps, hold +3.1 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
+| setup and hold of the macro paths at SS, macros at the kit's slow-to-typical ratio | closed | setup -102.5 ps (TNS -413.5 ps) out of the staging register files into the trunk's start-word register; setup +33.5 ps into the macros; hold +53.3 ps; lane macro paths alone setup +50.6 ps, hold +91.2 ps (`make check-macro-ss`; the lane's figures from a copy of its session run by hand with the lanes' macros alone) | missed at the top |
+| flat timing across the levels | closed | both modes at both corners pass: func setup +6.97 ps (slow), hold +3.12 ps (fast), no pin over the slew limit (`scripts/check_flat_timing.sh`) | met |
 | slew, capacitance, fanout | within Liberty and SDC | none over at either level (sign-off's electrical checks), the lanes' input pins with their 320 ps limit included | met |
-| clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.4 ps, 44.6 ps | met |
+| clock slew and port skew | 60 ps, 50 ps | lane 33.1 ps, 10.4 ps; top 56.4 ps, 41.8 ps | met |
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.976% VDD, 0.944% VSS (lanes' power counted); sum 1.306% VDD, 1.214% VSS (`make check-ir-sum`) | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.999% VDD, 0.945% VSS (lanes' power counted); sum 1.330% VDD, 1.215% VSS (`make check-ir-sum`) | met |
 | cells as placed, whole unit | about 108,000 | 111,488 (4 x 20,547 + 29,300, +3.2%, placement stages) | met |
-| no 256x128 macro | none in any netlist or database | none in 32 netlists, DEFs and databases (`make check-256x128`) | met |
+| no 256x128 macro | none in any netlist or database | none in 33 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
@@ -86,8 +78,9 @@ Sign-off times the SRAM macros on the kit's Liberty files, which are characteriz
 place of an SS view, so every setup and hold figure above that involves a macro path is an
 estimate. The kit's own RVT buffers and flip-flops slow by 1.22 to 1.60 from TT to SS
 (`scripts/kit_corner_ratio.py`). `make check-macro-ss` times every path into and out of the 24
-macros at SS with the macros derated by that range and the 5% on-chip variation (1.160 early,
-1.680 late).
+macros at SS, flat, with the macros derated by that range and the 5% on-chip variation (1.160
+early, 1.680 late). At that derate the staging register files' read (366 ps) leaves too little of
+the cycle for the trunk's start-word lookup behind it.
 
 ## What is closed and what is open
 
@@ -95,39 +88,37 @@ Closed: the interface specification, the plan with floorplan, clocking, bump pat
 freeze (`doc/plan.rst`), the review table, the verification notes, the rebanking note
 (`doc/rebanking.rst`), the RTL of both levels, the reference model and the twelve-run testbench
 (passing from random starts and at gate level), the release kit, constraints for both modes, both
-levels from synthesis to a routed GDS with their ECOs, sign-off of both levels, flat timing and
-the IR sum, the hand-off views (`make views`), the integration notes (`doc/integration.rst`), our
-own checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline,
-withdrawn macro, flat timing and the IR drop sum, each seen to fail on a bad input), `make signoff`
-in groups, and coverage in CI.
+levels from synthesis to a routed GDS with their ECOs, sign-off of the lane, flat timing and the
+IR sum, the hand-off views (`make views`), the integration notes (`doc/integration.rst`), our own
+checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn
+macro, flat timing, the IR drop sum and the macro paths at the kit's ratio, each seen to fail on a
+bad input), `make signoff` in groups, and coverage in CI.
 
 Open:
 
-- Gathered rows per 1000 cycles: 3996 against 4000 in the worst window (see Targets and results),
-  listed in `signoff/pending`.
-- Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`.
-- Macro paths at SS with the macros at the kit's slow-to-typical ratio: not yet timed on a final
-  layout.
-- No uninterrupted clean `make signoff` of the release commit has been made. Record r28 was
-  restarted once after the top's first route (see Release), and the one uninterrupted clean run
-  of the files before the clock slew fix (record r27) missed one clock slew at the top.
+- Gathered rows per 1000 cycles: 3996 against 4000 in the worst window, listed in
+  `signoff/pending`. The port and the gathers run at exactly the same rate, so a cycle that a
+  lane loses is not made up (`doc/plan.rst`, Throughput). Queued work that would cover it needs
+  matches held back, which the latency bound does not allow. Not mended.
+- Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`. A
+  row whose first match lies in compare k takes 11 + k cycles, and the window of four entries
+  sets k. Not mended.
+- Macro paths at SS at the kit's ratio: setup -102.5 ps from the staging register files into the
+  trunk's start-word register, listed in `signoff/pending` under `macro_ss`. Not mended.
 - The top's clock slew passes on the ECO's driver sizing, not on the tree stage. One leaf of the
-  fill unit's clock gate, three registers spread over 96 um, read 60.5 ps at the typical corner
-  on the routed wires and 56.4 ps once its driver was the largest buffer; sign-off read
-  56.4 ps there. Its wire sets its slew, so the tree stage should split such leaves, and it
-  does not yet.
-- The ECO's route from the guides takes as long as the first route (44 minutes at the top in
-  record r28), because routing only the changed nets stopped on pins without access points
-  (DRT-1231) that the ECO had not touched, in records r18, r20 and r23, and again on a
-  scan-enable pin after 25 minutes in record r28; the cause is not found.
-- The lane's tree stage gave one of two layouts from the same placed lane (records r23 to r27).
-  Commit f34eaab legalizes it in a session of its own, which gave this release's layout in two
-  trials on its placed lane. The top's tree stage did not repeat either (record r28), and commit
-  cff46af, which orders the register files by name, gave one database in two runs. No whole build
-  of these commits has been run, and no other stage has been run twice to check that it repeats.
+  fill unit's clock gate, three registers spread over 96 um, read 59.0 ps at the typical corner
+  on the routed wires and 55.9 ps once its driver was sized up; sign-off read 56.4 ps there. Its
+  wire sets its slew, so the tree stage should split such leaves, and it does not yet.
+- The ECO's route from the guides takes as long as the first route (58 minutes at the top in
+  record r29), because routing only the changed nets stopped on pins without access points
+  (DRT-1231) that the ECO had not touched, in records r18, r20, r23 and r28; the cause is not
+  found.
+- The lane's and the top's tree stages each wrote another file than in record r28, on another
+  machine (the lane's with the same figures from there on, the top's with the figures of the two
+  trials of record r28). No stage has been run twice on this machine to check that it repeats.
 - The tree stage balances the lanes against their insertion measured behind the lane SDC's port
   driver, and the global route times the lanes with that added latency; the ECO corrects both
-  with buffers at the register trees' head (two in record r28).
+  with buffers at the register trees' head (two in record r29).
 - The reset register's path into the output queues' clock gates is among the worst setup paths
   after the ECO's route (records r23, r24); we left the reset as it is.
 - The lane's ECO still reads its SDC before its wires and with both corners, so its port delays
@@ -165,7 +156,7 @@ r16): 6 threads, and 14 for the sessions that route (`ROUTE_THREADS`: both level
 routes and the lane's ECO). `NUM_CORES` (4 unless given) sets synthesis alone. `make signoff`
 runs its steps in five groups (record r24): the lane to GDS beside the top's synthesis, the
 lane's views, the lane's sign-off beside the top's build, the top's sign-off beside the hand-off views and our own checks,
-and flat timing with the IR sum; `SIGNOFF_JOBS` sets the sign-off runs' jobs. Each step's log and
+and flat timing with the IR sum and the macro-path check; `SIGNOFF_JOBS` sets the sign-off runs' jobs. Each step's log and
 result are in `build/checks/signoff_steps/`.
 
 ## Layout of the repository
