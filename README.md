@@ -25,7 +25,7 @@ Release 1.0 is commit 56bf2c2 (tag `v1.0`), whose `make signoff` gave `SIGNOFF P
 levels (record r28). Its testbench measured throughput after a pause of the tensor engine and of
 the sender, and took the latency figure only over rows whose first match lies in their first
 compare, and its sign-off timed the SRAM macros on their typical views with a 10% derate. Judged
-as the targets state, the same RTL misses both testbench goals and one macro path, so release
+as the targets state, the same RTL misses both testbench goals and the macro-path check, so release
 1.0 is not signed off either.
 
 The hand-off views are those of record r29: `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` on a clean
