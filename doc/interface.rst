@@ -377,25 +377,78 @@ fill, for credits or for ``te_ready`` is later by exactly those cycles.
 Throughput
 ----------
 
-With all four lanes in the mask and ``te_ready`` held high, the unit takes one beat a cycle and
-delivers close to four gathered rows a cycle when every A beat has eight real entries of which
-four match, and these conditions hold:
+The port and the four lanes are built for the same rate. A lane gathers one row a cycle, so with
+four matches in each A beat it needs one beat every four cycles, and the four lanes together need
+the port's one beat a cycle. Because the rates are equal, a cycle that a lane or the port loses is
+never made up, and the unit runs a little below one beat and four gathered rows a cycle. The
+figures below hold when these conditions are met:
 
-* Every A beat takes at most four compares under the rule given in Latency. The unit is built with
-  ``WINDOW`` 4, so a beat of eight real entries takes at least two compares (one for each half), and
-  four compares always suffice when the beat's entries span at most eight B entries beyond the
-  row's previous position (for a row's first beat, beyond the first entry of its start word). For
-  example, the beat {10, 12, 14, 16, 30, 32, 34, 36} against the B entries {11, 12, 15, 16, 29,
-  32, 33, 36} takes two compares and gives four matches.
-* No row is longer than 32 beats. A longer row fills its lane's queue and the port then runs at
-  about a quarter of the rate until the row has drained.
+* All four lanes are in the mask and ``te_ready`` is held high.
+* Every A beat has eight real entries of which four match, and takes at most four compares under
+  the rule given in Latency. The unit is built with ``WINDOW`` 4, so a beat of eight real entries
+  takes at least two compares (one for each half), and four compares always suffice when the
+  beat's entries span at most eight B entries beyond the row's previous position (for a row's
+  first beat, beyond the first entry of its start word). For example, the beat {10, 12, 14, 16, 30,
+  32, 34, 36} against the B entries {11, 12, 15, 16, 29, 32, 33, 36} takes two compares and gives
+  four matches.
+* Rows come in groups of four of one length, so that every lane gets the same number of beats in
+  each turn of the round robin. No row is longer than 32 beats.
 * Each tile is gathered for at least 256 cycles plus the NoC latency (from a fill's first read
   address to its first data beat), so that the fill of the next tile is hidden.
 
-Under these conditions the port and the four lanes run at exactly the same rate, so a lane never
-has work queued to spare. A lane idles for a cycle when its match FIFO runs dry, which happens
-when a beat's matches come in later compares than those of the beats before it, or when a new row
-starts with the FIFO nearly empty. The lost cycle is not made up while the load lasts, so a lane
-sends a gathered row in all but a few cycles of every thousand, most of them early in a tile.
-Outside the conditions the rate falls with the compares that a beat takes, because a lane
-compares one window a cycle.
+A window is any 1000 cycles between a tile's first and last A beats. The B fiber and packet that
+come between two tiles' A rows fall outside every window. Nothing hides the fill of the first
+tile of a stream, so its windows start at its first gathered row. With the testbench's read
+latency of 10 to 14 ``noc_clk`` cycles, that row leaves about 260 cycles after the tile's first A
+beat, and until then the port takes about 160 beats (32 in each lane's staging queue and the rest
+in the lanes' beat FIFOs) and then waits.
+
+The table gives the fewest beats and gathered rows in any window of each tile of the testbench's
+``workload`` run with seeds 1 to 16. These are measured figures for these streams and not bounds.
+The last column counts only the windows that start at least 150 cycles after the tile's first A
+beat.
+
+==================  ===================  ===========  ==============  ===================
+row length          row length of the    beats        gathered rows   gathered rows, from
+                    tile before                                       150 cycles on
+==================  ===================  ===========  ==============  ===================
+1 beat              none (first tile)    987 to 991   4000            4000
+32 beats            1 beat               908 to 912   3860 to 3876    3919 to 3932
+32 beats            32 beats             1000         3925 to 3936    3994 to 4000
+16 beats            32 beats             1000         3950 to 3960    3997 to 4000
+32 beats            16 beats             1000         3931 to 3943    3996 to 4000
+1 to 4 beats        32 beats             1000         3947 to 3955    3997 to 4000
+1 to 32 beats       1 to 4 beats         1000         3927 to 3954    3982 to 3999
+32 beats            1 to 32 beats        1000         3922 to 3933    3993 to 3998
+==================  ===================  ===========  ==============  ===================
+
+Over these streams the unit took at least 908 beats and delivered at least 3860 gathered rows in
+every window, and at least 1000 beats and 3919 rows from 150 cycles after a tile's first A beat.
+Three things cost the missing beats and rows:
+
+* The staging queues stay full. While the first tile's fill runs, the port fills every lane's
+  queue, and because the port and the lanes run at the same rate the backlog stays for as long as
+  the load lasts. A row enters its queue at one beat a cycle and leaves at one beat every four
+  cycles, so a 32-beat row needs 24 free places. When it meets a full queue, the port takes its
+  beats at the lane's quarter rate until the row is in, and the other lanes run dry before their
+  own rows of the tile arrive. In the 32-beat tile after the one-beat tile, the port took one beat
+  every four cycles for about 115 cycles, and with seed 1 two lanes sent no row in 43 and 75
+  cycles of the worst window.
+* A tile change stalls the lanes. The next tile's B fiber takes the trunk for 32 cycles, and each
+  of its beats is written into the B store of every lane, which stops the lane's intersector for
+  that cycle. The lanes gather from their match FIFOs meanwhile, and these run dry. About 100 to
+  150 rows are lost around each B fiber, 47 to 84 of them before the next tile's first A beat and
+  40 to 77 in the 300 cycles after it (tile changes into the 32-beat tile after one-beat rows
+  aside, whose loss the staging queues add to).
+* A lane idles for a cycle when its match FIFO runs dry, which happens when a beat's matches come
+  in later compares than those of the beats before it. This costs up to 18 rows a window once a
+  tile has settled.
+
+Outside the conditions the rate falls further. When each row of a tile draws its own length from
+1 to 32 beats, the lanes get unequal work, and the worst windows of that tile held 725 to 821
+beats and 3030 to 3305 gathered rows (``+test=workload +mixed_rows``, seeds 1 to 3). When beats of
+short rows spread over 4 to 40 B entries of a fiber whose coordinates lie 1 to 3 apart (up to 11
+compares a beat), a lane compares one window a cycle and the worst windows held 610 to 633 beats
+and 2548 to 2578 gathered rows (``+test=workload +wide_beats``, seeds 1 to 3). A row longer than
+32 beats fills its lane's queue, and the port then runs at about a quarter of the rate until the
+row has drained.

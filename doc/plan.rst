@@ -317,24 +317,30 @@ The full rate leaves no margin. The port and the four gathers run at exactly one
 rows a cycle, so a lane never has work queued to spare. When a beat's matches come in later
 compares than those of the beats before it, or a new row starts with the match FIFO nearly
 empty, the FIFO runs dry for a cycle and the lane idles. That cycle is not made up while the load
-lasts, so the unit delivers a few rows fewer than four a cycle in a window of 1000 cycles, most of
-them early in a tile when the lanes start empty. Queued work that would cover these cycles can
-only be built by holding matches back, which the 12-cycle latency does not allow.
+lasts. Queued work that would cover these cycles can only be built by holding matches back, which
+the 12-cycle latency does not allow.
 
-A row enters its lane's queue at one beat a cycle and leaves at one beat every four cycles.
-When n beats of a row have arrived, about three quarters of them are still waiting, and a
-32-beat queue would absorb a row of about 42 beats, a little more with the lane's beat FIFO. The
-interface specification states 32 beats, which leaves room for beats of earlier rows still in the
-queue. A longer row fills the queue, and the port then runs at the lane's quarter rate until the
-row has drained.
+A row enters its lane's queue at one beat a cycle and leaves at one beat every four cycles, so
+while a row of n beats arrives its lane's backlog grows by about three quarters of n. An empty
+32-beat queue takes a row of about 42 beats at the full rate, a little more with the lane's beat
+FIFO. The queues are seldom empty, though. While the first tile's fill runs, the port fills every
+queue, and since the port and the lanes run at the same rate that backlog stays as long as the
+load lasts. A 32-beat row needs 24 free places. When it meets a full queue, the port takes its
+beats at the lane's quarter rate until the row is in, and the other lanes run dry before their
+own rows arrive. Rows of 32 beats after short rows therefore cost about 9% of the port's beats
+and 3.5% of the rows in the window where they start. A row of more than about 42 beats fills
+even an empty queue, and the port then runs at the lane's quarter rate until the row has drained. The
+interface specification gives the measured rates (Throughput).
 
 The fill of a 256-row buffer takes 256 cycles plus the NoC latency. It starts when the next
 tile's packet is decoded and its buffer is released, and it is hidden when a tile is gathered for
 at least that long and the packet follows the previous B fiber.
 
 Note that B fibers and packets use port cycles that carry no A rows. A 256-entry B fiber takes 32
-port cycles. Over a stretch that includes it, the unit delivers 128 rows fewer than four a cycle
-would give.
+port cycles, and each of its beats is written into every lane's B store, which stops the lane's
+intersector for that cycle. The lanes gather from their match FIFOs meanwhile, and these run dry, so
+about 100 to 150 rows are lost around each tile change, roughly half of them after the next
+tile's first A beat.
 
 Contexts
 --------

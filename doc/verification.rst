@@ -41,46 +41,49 @@ one thread), on the build machine.
      - clk cycles
      - time (s)
    * - ``workload``
-     - five tiles of 1,400 A beats on all four lanes, built to the throughput condition, with
-       ``te_ready`` high and no pause. It counts beats and gathered rows in every window of 1,000
-       cycles from 150 cycles after the first A beat of tiles 1 to 4 to their last A beat, and
-       prints the fewest of each as the throughput figures, which the sign-off goals judge. With
-       ``+wide_beats`` (not a sign-off run) the beats spread over up to 40 B entries instead.
-     - 7,710
-     - 0.35
+     - eight tiles of about 2,000 A beats on all four lanes, built to the throughput condition,
+       with ``te_ready`` high and no pause: rows of 1 beat (the first tile), then of 32, 32, 16,
+       32, 1 to 4, 1 to 32 and 32 beats, in groups of four of one length. It counts beats and
+       gathered rows in every window of 1,000 cycles between a tile's first and last A beats (the
+       first tile's from its first gathered row), and prints the fewest of each over all tiles as
+       the throughput figures, which the sign-off goals judge. Two options leave the condition
+       and are not sign-off runs: ``+wide_beats`` spreads short rows' beats over up to 40 B
+       entries, and ``+mixed_rows`` gives every row its own length.
+     - 17,195
+     - 1.34
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
        the latency figure, the largest over all of them. Also rows that run past the end of short B fibers and end in the drain,
        rows that must put ``te_last`` on their last match, trains of rows on one lane, and one-beat
        rows beside a busy lane (see Timing checks).
      - 18,929
-     - 0.37
+     - 0.49
    * - ``backpressure``
      - five ``te_ready`` patterns (random, alternating, long holds, mostly low, bursts) with AXI
        stalls
      - 9,351
-     - 0.29
+     - 0.32
    * - ``limits``
      - rows that overrun the match FIFO while ``te_ready`` is low, on one lane and on four, a B
        fiber of one entry, coordinates 0 and 0xFFFE, pads and short last beats, single-lane masks,
        and a row that closes on a compare of four matches followed by rows without a match
      - 3,165
-     - 0.10
+     - 0.08
    * - ``contexts``
      - eleven tiles per pass with reused contexts, mask 0, tiles without rows and late packets,
        in three passes with and without stalls
      - 5,687
-     - 0.16
+     - 0.18
    * - ``axi``
      - fixed bases and lengths for single 128-beat bursts, 4 KB splits, misaligned bases and the
        top of the address space, error responses of every kind, then random tiles
      - 3,768
-     - 0.11
+     - 0.12
    * - ``core_reset``
      - 24 core resets during a fill, in mid-stream, after a few rows and with an address waiting
        for ``arready``
      - 5,548
-     - 0.20
+     - 0.23
    * - ``noc_reset``
      - 24 NoC resets at varying distances after a data beat, fills read again with their errors
        cleared, and a reset with two fills open
@@ -90,12 +93,12 @@ one thread), on the build machine.
      - 16 overlapping core and NoC resets with the NoC reset starting before and after the core
        reset
      - 11,251
-     - 0.34
+     - 0.39
    * - ``long_rows``
      - rows of 32 and 64 beats. Rows of 32 beats must keep the port at 950 beats per 1,000 cycles
        or more.
      - 2,586
-     - 0.11
+     - 0.12
    * - ``random`` seed 1
      - 30,000 cycles of random tiles, ``te_ready`` patterns, AXI stalls, gaps at the fiber port,
        reserved beats and random core and NoC resets
@@ -104,11 +107,10 @@ one thread), on the build machine.
    * - ``random`` seed 2
      - the same with another seed
      - 31,091
-     - 0.97
+     - 1.02
 
-All twelve runs take about 4.5 s of simulation together, well inside the 40 s set in the design
-files. The rows beside a busy lane add 4,345 cycles to ``latency``. Every other run keeps its
-cycle count, so the rise from the 2.7 s measured earlier comes mostly from the load on the machine.
+Times are the wall times that Verilator printed in ``make bench``. All twelve runs take about
+5.6 s of simulation together, well inside the 40 s set in the design files.
 
 Timing checks
 -------------

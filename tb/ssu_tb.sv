@@ -134,7 +134,7 @@ module ssu_tb;
   localparam int WINDOW = 4;
   localparam int BEAT_COMPARES = 4;
   localparam int FULL_RATE_SPAN = 8;
-  localparam int WORKLOAD_TILE_BEATS = 1400;
+  localparam int WORKLOAD_TILE_BEATS = 2000;
   localparam int WORKLOAD_SETTLE = 150;
   localparam int WORKLOAD_WINDOW = 1000;
 
@@ -1238,45 +1238,90 @@ module ssu_tb;
     return counts[index];
   endfunction
 
+  // Rows of a workload tile, in groups of four of one length so that every lane gets the same
+  // beats in each turn of the round robin. With mixed set, every row draws its own length instead.
+  function automatic void workload_rows(tile_plan plan, int beats, int low, int high, int span, int compare_limit,
+                                        bit mixed);
+    int queued;
+    queued = 0;
+    while (queued < beats) begin
+      int length;
+      length = stim.range(low, high);
+      for (int l = 0; l < LANES; l++) begin
+        if (mixed && l > 0) length = stim.range(low, high);
+        plan.rows.push_back(throughput_row(plan, length, span, compare_limit));
+        queued += length;
+      end
+    end
+  endfunction
+
+  // Short rows, 1 to 4 beats, mostly one
+  function automatic void workload_short_rows(tile_plan plan, int beats, int span, int compare_limit, bit mixed);
+    int queued;
+    queued = 0;
+    while (queued < beats) begin
+      int length;
+      for (int l = 0; l < LANES; l++) begin
+        if (l == 0 || mixed) begin
+          case (stim.range(0, 19))
+            0: length = 4;
+            1, 2: length = 3;
+            3, 4, 5, 6, 7, 8: length = 2;
+            default: length = 1;
+          endcase
+        end
+        plan.rows.push_back(throughput_row(plan, length, span, compare_limit));
+        queued += length;
+      end
+    end
+  endfunction
+
   task automatic run_workload();
     tile_plan plans[$];
+    string    kinds[$];
     int       fewest_beats;
     int       fewest_rows;
     int       short_windows;
+    int       windows;
     bit       wide;
+    bit       mixed;
     int       span;
     int       compare_limit;
 
-    max_cycles = 20000;
+    max_cycles = 40000;
     latency_min = 10;
     latency_max = 14;
 
-    // Rows come in groups of four of one length, so every lane gets the same work. Spans of up to
-    // 12 B entries give some beats that take exactly four compares, and the model keeps every beat
-    // within four. With +wide_beats the beats spread over up to 40 B entries that lie 1 to 3
-    // apart, outside the throughput condition. That run is made by hand and not by the sign-off.
+    // Eight tiles of about 2,000 A beats cover the row lengths of the throughput condition (1 to
+    // 32 beats) and changes of length between tiles: one-beat rows first, then 32-beat rows after
+    // them and after 32-, 16-, mixed and short rows. Spans of up to 12 B entries give some short
+    // beats that take exactly four compares, and the model keeps every beat within four. Rows of
+    // 16 and 32 beats take spans of at most eight, which always fit four compares.
+    // Two options leave the condition and are run by hand, not by the sign-off: +wide_beats spreads
+    // the beats of short rows over up to 40 B entries that lie 1 to 3 apart, and +mixed_rows draws
+    // every row's length on its own, so the lanes get unequal work.
     wide = $test$plusargs("wide_beats");
+    mixed = $test$plusargs("mixed_rows");
     span = wide ? 40 : FULL_RATE_SPAN + 4;
     compare_limit = wide ? 64 : BEAT_COMPARES;
-    if (wide) max_cycles = 60000;
-    for (int n = 0; n < 5; n++) begin
+    if (wide) max_cycles = 120000;
+    if (mixed) max_cycles = 200000;
+    kinds = '{"1-beat", "32-beat", "32-beat", "16-beat", "32-beat", "1- to 4-beat", "1- to 32-beat", "32-beat"};
+
+    // Wide beats leave too few free coordinates for long rows in a fiber of 256 entries
+    if (wide) foreach (kinds[n]) kinds[n] = "1- to 4-beat";
+    foreach (kinds[n]) begin
       tile_plan plan;
-      int       queued;
       plan = new_plan(40'h00_0100_0000 + 40'(n * 'h2_0000), 4'hF, 1'(n % 2));
       if (wide) spread_b(plan, 256, stim.range(0, 64), 1, 3);
       else spread_b(plan, 256, stim.range(0, 64), 2, 6);
-      queued = 0;
-      while (queued < WORKLOAD_TILE_BEATS) begin
-        int length;
-        case (stim.range(0, 19))
-          0: length = 4;
-          1, 2: length = 3;
-          3, 4, 5, 6, 7, 8: length = 2;
-          default: length = 1;
-        endcase
-        for (int l = 0; l < LANES; l++) plan.rows.push_back(throughput_row(plan, length, span, compare_limit));
-        queued += LANES * length;
-      end
+      case (kinds[n])
+        "1-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 1, span, compare_limit, mixed);
+        "16-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 16, 16, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+        "32-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 32, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+        "1- to 4-beat": workload_short_rows(plan, WORKLOAD_TILE_BEATS, span, compare_limit, mixed);
+        default: workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+      endcase
       plans.push_back(plan);
     end
     queue_tiles(plans);
@@ -1294,14 +1339,22 @@ module ssu_tb;
       to = next_tile[0];
       $display("tile change %0d to %0d: %0d cycles from last to first A beat, port idle in %0d of them", n, n + 1,
                to - from - 1, to - from - 1 - count_between(beat_log, from + 1, to));
+
+      // Rows short of four a cycle between the tiles and in the 300 cycles after
+      $display("tile change %0d to %0d: %0d gathered rows short between the A beats, %0d in the next 300 cycles", n,
+               n + 1, LANES * (to - from - 1) - count_between(transfer_log, from + 1, to),
+               LANES * 300 - count_between(transfer_log, to, to + 300));
     end
 
-    // Every window of 1000 cycles that starts at least 150 cycles after the first A beat of a tile
-    // and ends by its last A beat counts. Tile 0 is left out, because nothing hides its fill.
+    // Every window of 1000 cycles that starts at or after a tile's first A beat and ends by its last
+    // A beat counts. Nothing hides the first tile's fill, so its windows start at its first
+    // gathered row instead. The fewest beats and rows from 150 cycles later are printed beside them,
+    // to show how much of the shortfall comes at the start of a tile.
     fewest_beats = WORKLOAD_WINDOW;
     fewest_rows = LANES * WORKLOAD_WINDOW;
     short_windows = 0;
-    for (int n = 1; n < plans.size(); n++) begin
+    windows = 0;
+    foreach (plans[n]) begin
       int_queue_t tile_beats;
       int         first;
       int         last;
@@ -1309,23 +1362,37 @@ module ssu_tb;
       int         rows;
       int         beats_start;
       int         rows_start;
+      int         unused;
       int_queue_t beat_counts;
       int_queue_t row_counts;
+      int_queue_t settled_beats;
+      int_queue_t settled_rows;
       tile_beats = a_beat_cycles(plans[n]);
-      first = tile_beats[0] + WORKLOAD_SETTLE;
+      first = tile_beats[0];
+      if (n == 0) begin
+        first = transfer_log[0];
+        $display("tile 0: first gathered row %0d cycles after the first A beat, %0d beats taken before it",
+                 first - tile_beats[0], count_between(beat_log, tile_beats[0], first));
+      end
       last = tile_beats[tile_beats.size() - 1] + 1 - WORKLOAD_WINDOW;
-      if (last < first) fail($sformatf("tile %0d has no full window, its A beats span %0d cycles", n,
-                                       tile_beats[tile_beats.size() - 1] - tile_beats[0]));
+      if (last < first + WORKLOAD_SETTLE) fail($sformatf("tile %0d is too short for its windows, its A beats span %0d cycles", n,
+                                                         tile_beats[tile_beats.size() - 1] - tile_beats[0]));
       beat_counts = window_counts(beat_log, first, last, WORKLOAD_WINDOW);
       row_counts = window_counts(transfer_log, first, last, WORKLOAD_WINDOW);
       beats = fewest_at(beat_counts, beats_start);
       rows = fewest_at(row_counts, rows_start);
       beats_start += first;
       rows_start += first;
+      settled_beats = window_counts(beat_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
+      settled_rows = window_counts(transfer_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
+      windows += row_counts.size();
       foreach (row_counts[w]) if (row_counts[w] < LANES * WORKLOAD_WINDOW) short_windows++;
-      $display("tile %0d windows: %0d, from clk cycle %0d to %0d", n, last - first + 1, first, last);
+      $display("tile %0d, %s rows: %0d windows, from clk cycle %0d to %0d", n, kinds[n], last - first + 1, first,
+               last);
       $display("tile %0d: fewest beats taken %0d (window at clk cycle %0d), fewest gathered rows sent %0d (window at clk cycle %0d, %0.3f ns)",
                n, beats, beats_start, rows, rows_start, edge_time(rows_start));
+      $display("tile %0d: from %0d cycles later, fewest beats taken %0d, fewest gathered rows sent %0d", n,
+               WORKLOAD_SETTLE, fewest_at(settled_beats, unused), fewest_at(settled_rows, unused));
       for (int l = 0; l < LANES; l++) begin
         int sent;
         sent = count_between(lane_transfer_log[l], rows_start, rows_start + WORKLOAD_WINDOW);
@@ -1335,7 +1402,7 @@ module ssu_tb;
       if (beats < fewest_beats) fewest_beats = beats;
       if (rows < fewest_rows) fewest_rows = rows;
     end
-    $display("workload: %0d windows below four gathered rows a cycle", short_windows);
+    $display("workload: %0d of %0d windows below four gathered rows a cycle", short_windows, windows);
 
     // The sign-off goals judge these figures against one beat and four rows a cycle
     $display("FIGURE beats_per_kcycle %0.1f", 1000.0 * fewest_beats / WORKLOAD_WINDOW);

@@ -44,8 +44,8 @@ checks passed. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| throughput, beats per 1000 cycles | at least 1000, under the conditions below | 1000 in the worst window (bench, workload run) | met |
-| throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3996 in the worst window, and all 1008 windows below 4000 (bench, workload run) | missed: a lane that idles for a cycle when its match FIFO runs dry never makes the cycle up |
+| throughput, beats per 1000 cycles | at least 1000, under the conditions below | 908 in the worst window, in a tile of 32-beat rows after one of one-beat rows; 991 in the first tile, 1000 in the other six (bench, workload run) | missed: a 32-beat row that meets a full staging queue runs the port at its lane's quarter rate |
+| throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3864 in the worst window, in the same tile; 4000 in the first tile and 3927 to 3954 in the other six, and 3922 in the same tile and 3982 to 4000 in the others from 150 cycles after a tile's first A beat (bench, workload run) | missed: the same tile, tile changes, and lanes that idle when a match FIFO runs dry |
 | latency, port to port, idle unit | at most 12 cycles | 29 over the 71 rows timed in an idle unit; 12 for the 26 rows whose first match lies in their first compare, 11 + k for a first match in compare k (bench, latency run) | missed for every row whose first match lies after its first compare |
 | setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
 | setup and hold, both modes, SS and FF, top | closed | setup +7.0 ps, hold +3.1 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
@@ -62,16 +62,20 @@ checks passed. Bench figures are the same at both levels.
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
-The throughput figures hold under the conditions of the interface specification (Throughput): all
-four lanes in the mask, `te_ready` held high, every A beat eight real entries of which four
-match, at most four compares a beat (at `WINDOW` 4, a beat within eight B entries of the row's
-previous position), rows of at most 32 beats, and tiles gathered long enough to hide the next
-fill. A window counts from 150 cycles after a tile's first A beat to its last A beat, tiles 1 to 4.
-Outside the conditions the rate falls with the compares that a beat takes. Beats of eight
-entries with four matching, spread over 4 to 40 B entries of a fiber whose coordinates lie 1 to 3
-apart (up to 11 compares a beat), gave 630 to 657 beats and 2590 to 2702 gathered rows in the
-worst windows of tiles 1 to 4 (`+test=workload +wide_beats` with seeds 1 to 3, run by hand at
-commit aba8af7, not a sign-off run).
+The throughput figures are the fewest beats and gathered rows in any window of 1000 cycles between
+a tile's first and last A beats (the first tile's from its first gathered row), over the eight
+tiles of the workload run: rows of 1 beat, then of 32, 32, 16, 32, 1 to 4, 1 to 32 and 32 beats.
+The run keeps to the conditions of the interface specification (Throughput): all four lanes in the
+mask, `te_ready` held high, every A beat eight real entries of which four match, at most four
+compares a beat (at `WINDOW` 4, a beat within eight B entries of the row's previous position),
+rows in groups of four of one length and at most 32 beats long, and tiles gathered long enough to
+hide the next fill. With seeds 1 to 16, run by hand on the commit that brought this workload, the
+worst windows held 908 to 912 beats and 3860 to 3876 rows. The interface specification gives the
+figures of each tile. Outside the conditions the rate falls further: rows whose lengths differ
+within a group of four gave 725 to 821 beats and 3030 to 3305 rows in their tile's worst window
+(`+mixed_rows`), and short rows with beats spread over 4 to 40 B entries of a fiber whose
+coordinates lie 1 to 3 apart gave 610 to 633 beats and 2548 to 2578 rows (`+wide_beats`), both
+with seeds 1 to 3 by hand, not in sign-off.
 
 Sign-off times the SRAM macros on the kit's Liberty files, which are characterized at 0.7 V and
 25 C only. In both levels' constraints the macros take a derate of 1.10 late and 0.90 early in
@@ -96,10 +100,12 @@ bad input), `make signoff` in groups, and coverage in CI.
 
 Open:
 
-- Gathered rows per 1000 cycles: 3996 against 4000 in the worst window, listed in
-  `signoff/pending`. The port and the gathers run at exactly the same rate, so a cycle that a
-  lane loses is not made up (`doc/plan.rst`, Throughput). Queued work that would cover it needs
-  matches held back, which the latency bound does not allow. Not mended.
+- Beats and gathered rows per 1000 cycles: 908 against 1000 and 3864 against 4000 in the worst
+  window, listed in `signoff/pending`. The port and the gathers run at exactly the same rate, so
+  the staging queues stay full after the first tile's fill and a cycle that a lane loses is not
+  made up (`doc/plan.rst`, Throughput). A 32-beat row then meets a full queue, and each tile
+  change stops the lanes' intersectors for the 32 B-store writes. Not mended: a mend needs
+  RTL in the staging read and a new layout of the top.
 - Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`. A
   row whose first match lies in compare k takes 11 + k cycles, and the window of four entries
   sets k. Not mended.
