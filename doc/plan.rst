@@ -287,11 +287,10 @@ edge  event
 12    the tensor engine takes the row
 ====  ===================================================================================
 
-An earlier version of this plan counted 11 cycles. It read the B store for a new row in the same
-edge as the lane's input register, which needs the read address straight from the lane's pins.
-We register all lane inputs at the pins instead, because the beat bus already uses most of a
-cycle to cross from the trunk register to the lane. The B-store read then starts one edge later,
-which puts the latency at 12, the specification's bound, with no spare cycle.
+Every lane input is registered at the lane's pins, because the beat bus already uses most of a
+cycle to cross from the trunk register to the lane. The B-store read of a new row therefore
+starts one edge after the lane's input register, and not in the same edge, which puts the
+latency at 12, the specification's bound, with no spare cycle.
 
 Inside the lane, a beat in the input register at edge N gives the first row of compare 1 in the
 lane's output register at edge N+6. Each further compare before the first match, or before a row
@@ -613,7 +612,8 @@ Known risks
    crossing FIFO (about 2,100 flops) and the B word index (1,024 flops), which puts its 16,000-cell
    estimate at risk. The placed count also runs 15 to 20% above the synthesized one.
 7. The throughput goals are the full rate with no margin. Any lost cycle shows in the measured
-   rates, and a lane cannot make one up while the load lasts (see Throughput).
+   rates, a lane cannot make one up while the load lasts, and the staging queues stay full after
+   the first fill, so a 32-beat row can stall the port (see Throughput).
 
 Review cases
 ------------

@@ -140,22 +140,17 @@ Verification
 
 The ``latency`` run of the testbench times every row sent into an idle unit against ``11 + k``
 from the reference model, cycle for cycle, and each row of a train on one lane against the row
-ahead (Owerri-SSU verification, Timing checks). At commit a4ec272 its figure was the largest over
-the rows whose first match lies in their first compare, and it is now the largest over every
-idle row. Every run also checks the content of each
-gathered row. The memory model returns each dense element as a hash of its byte address, so a
-half row in the wrong macro or from the wrong buffer fails the scoreboard.
+ahead (Owerri-SSU verification, Timing checks). Its figure is the largest over every idle row.
+Every run also checks the content of each gathered row. The memory model returns each dense
+element as a hash of its byte address, so a half row in the wrong macro or from the wrong buffer
+fails the scoreboard.
 
-We ran ``make bench`` (``signoff run signoff/ssu_top.toml --only lock,design,bench -j 4``) on
-commit a4ec272, whose RTL, model and testbench were unmodified in the checkout. All twelve runs
-passed, and the ``latency`` run printed, among its timed rows::
+In the top's sign-off of record r30 the ``latency`` run gave these results::
 
     latency: tile 0 row 1 on lane 1, 2 entries, first event in compare 1: 12 cycles, model 12
     latency: tile 0 row 4 on lane 0, 2 entries, first event in compare 2: 13 cycles, model 13
-    largest latency over every timed row: 29 cycles
-    FIGURE latency_cycles 12
-    BENCH PASS
-    summary: 0 core resets, 0 NoC resets, 14584 clk cycles
+    FIGURE latency_first_compare_cycles 12
+    FIGURE latency_cycles 29
 
 ==========================================  ===========================
 ``latency`` run                             result
@@ -164,7 +159,6 @@ idle rows timed against the model           71, all equal to the model
 idle rows in their first compare            26, all 12 cycles
 rows in trains timed against the row ahead  140, all as expected
 largest latency over the idle rows          29 cycles
-bench check                                 16 of 16 items passed
 ==========================================  ===========================
 
 The rebanking keeps the latency of the 256x128 design, and the rows whose first match lies after
@@ -172,19 +166,9 @@ their first compare miss the specification's 12 cycles in both, by one cycle for
 compare.
 
 The withdrawn-macro check (``make check-256x128``) fails when a netlist, DEF, LEF or list of LEF
-files names ``fakeram_256x128``, or when a database holds it as a master or an instance. We ran
-its script on the two synthesized netlists of the current build, on the lane's final netlist, DEF
-and database, and on the lane's views (both netlists and the LEF), and it passed on all eight.
-``make check-256x128-bad`` showed the check failing on a netlist that holds the macro.
-
-The same check runs in every whole sign-off run of the top, and ``make signoff`` runs the
-withdrawn-macro check over the whole build once every level is final. In the ``make signoff`` run
-of record r29 (commit 80002f3, whose RTL is that of commit 4440fcb), the ``latency`` run of the
-top's sign-off timed 71 idle rows, all equal to the model, 26 of them in their first compare at
-12 cycles, and 140 rows in trains, all as expected, and gave the figures ``latency_cycles 29``
-and ``latency_first_compare_cycles 12``. The top's bench check passed 16 of 16 items, and its
-latency goal is open at 29 cycles. ``make check-256x128`` passed on the 33 netlists, DEFs and
-databases of both levels in that build, the final ones among them, and ``make view-summary``
-found no ``fakeram_256x128`` in either level's netlists, LEF or Liberty models.
-
-The IR figures above are taken from the records named and were not measured again for this note.
+files names ``fakeram_256x128``, or when a database holds it as a master or an instance, and
+``make check-256x128-bad`` shows it failing on a netlist that holds the macro. The top's whole
+sign-off checks its own netlists too, and ``make signoff`` runs the script over the whole build
+once every level is final. In record r30 it passed on the 33 netlists, DEFs and databases of both
+levels, the final ones among them, and ``make view-summary`` found no ``fakeram_256x128`` in
+either level's hand-off netlists, LEF or Liberty models.

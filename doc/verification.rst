@@ -231,10 +231,11 @@ Surviving mutants
 Every survivor of the default draw was studied in the RTL, and none changes anything that the
 interface specification defines. Lane mutants 30, 103 and 109 and top mutant 10 are equivalent for
 all streams that the fiber port allows. Mutants 97 and 95 change timing only, in cycles that the
-interface does not time. To check this, the twelve runs were repeated with all outputs of
-``ssu_top`` logged in each ``clk`` and ``noc_clk`` cycle (``fib_ready``, all ``te_*`` signals,
-``scan_out``, the read address channel and ``rready``). With lane mutants 30, 103 and 109 the logs
-match the unmutated design cycle for cycle.
+interface does not time. To check this, the twelve runs of the bench of commit fb2d316 were
+repeated with all outputs of ``ssu_top`` logged in each ``clk`` and ``noc_clk`` cycle
+(``fib_ready``, all ``te_*`` signals, ``scan_out``, the read address channel and ``rready``). With
+lane mutants 30, 103 and 109 the logs match the unmutated design cycle for cycle. These logs were
+not made again with the present workload run.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +304,8 @@ Another draw
 
 The draw with ``--seed 2`` leaves these survivors. For lane mutant 7 and top mutants 0 and 102,
 the same outputs were logged in every ``clk`` and ``noc_clk`` cycle of the twelve runs of the
-current bench, with ``te_data`` folded to 64 bits, and the logs match the unmutated design cycle
-for cycle. Top mutant 90 was a survivor too, and the rows beside a busy lane now catch it (see the
-table above).
+bench of commit 1bf204f, with ``te_data`` folded to 64 bits, and the logs match the unmutated
+design cycle for cycle. These logs were not made again with the present workload run.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +443,8 @@ Gaps
 * The bench does not check that a match goes out early only when its lane would otherwise idle,
   except for the directed rows in ``latency``.
 * The round robin of the staging read is timed only with two lanes in the mask. With three or four
-  lanes holding beats, its fairness shows only in the throughput windows. Before the rows beside a
-  busy lane were added, top mutant 90 of the ``--seed 2`` draw moved transfers in nine of the
-  twelve runs, by up to 76 cycles in ``workload``, and failed none of them.
+  lanes holding beats, its fairness shows only in the throughput windows. Top mutant 90 of the
+  ``--seed 2`` draw, which breaks that round robin, is caught in the ``latency`` run.
 * Lane mutant 7 of the ``--seed 2`` draw is equivalent only with the top around the lane. The
   lane has no rule of its own that ``out_credit`` is low during a reset, so a lane used under
   another top would need that rule, or the reset branch that the mutant removes.

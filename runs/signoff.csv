@@ -10,7 +10,7 @@ ssu_lane,excepted_endpoints,0
 ssu_lane,exceptions,2
 ssu_lane,hold_slack_ns,0.005019
 ssu_lane,period_ns,1
-ssu_lane,power_mw,40.6121
+ssu_lane,power_mw,39.7421
 ssu_lane,setup_slack_ns,0.020131
 ssu_lane,synth_cells,20301
 ssu_lane,timed_endpoints,16802
@@ -27,7 +27,7 @@ ssu_top,exceptions,10
 ssu_top,hold_slack_ns,0.000312
 ssu_top,max_delays_ns,1
 ssu_top,period_ns,1
-ssu_top,power_mw,214.307
+ssu_top,power_mw,210.918
 ssu_top,setup_slack_ns,0.005324
 ssu_top,synth_cells,25666
 ssu_top,timed_endpoints,44698
