@@ -77,39 +77,23 @@ macros, whose Liberty files are typical only.
 IR drop
 -------
 
-Every layout in the runs table was built with the rebanked tile, so no IR figure compares the two
-forms. The figures below changed through the power grids. Each comes from a whole sign-off run on
-the macro power above, in which the lane draws 40.6 mW at the workload (record r11). Record r11
-calls the lane's power and IR figures estimates because the macros have typical views only, and
-the same holds for the top's.
+Static IR drop is analysed by each level's sign-off on the macro power above and on the standard
+cells at the activity of the testbench's workload run. In record r30 the lane draws 39.7 mW and
+the whole unit 210.9 mW. These are estimates, because the macros have typical views only.
 
-==========================  ======  ===============  ====================================
-level                       record  VDD / VSS        change
-==========================  ======  ===============  ====================================
-``ssu_lane``, first run     r11     1.47 / 0.69%     over the lane's 0.6%
-``ssu_lane``, second run    r11     0.33 / 0.27%     macro halo 0.15 um, M5 every 2.7 um
-``ssu_lane``                r19     0.330% (VDD)     unchanged since record r11
-``ssu_top``                 r14     5.13 / 5.51%     over the top's 1.4%
-``ssu_top``                 r15     1.36 / 1.17%     M8 and M9 every 5.4 um, new grids
-``ssu_top``, clean build    r17     1.351 / 1.161%   rebuilt from a clean checkout
-both levels, sum per rail   r17     1.681 / 1.431%   within the 2%
-``ssu_lane``                r20     0.330 / 0.270%   the signed-off lane
-``ssu_top``                 r23     1.306 / 1.162%   the top of record r23
-``ssu_lane``                r25     0.330 / 0.270%   the earlier release build
-``ssu_top``                 r25     0.991 / 0.941%   the earlier release build
-``ssu_lane``                r28     0.330 / 0.270%   release 1.0
-``ssu_top``                 r28     0.976 / 0.944%   release 1.0
-both levels, sum per rail   r28     1.306 / 1.214%   within the 2%
-``ssu_lane``                r29     0.330 / 0.270%   the hand-off views
-``ssu_top``                 r29     0.999 / 0.945%   the hand-off views
-both levels, sum per rail   r29     1.330 / 1.215%   within the 2%
-==========================  ======  ===============  ====================================
+==========================  ===============  ===============  =========
+level                       VDD              VSS              limit
+==========================  ===============  ===============  =========
+``ssu_lane``                0.330%           0.270%           0.6%
+``ssu_top``                 1.031%           0.946%           1.4%
+both levels, sum per rail   1.361%           1.216%           2%
+==========================  ===============  ===============  =========
 
-One of the lane's first hot spots belonged to the dense tile. The VSS drop of the first run in
-record r11 peaked at a clock buffer of the dense macros' own clock chain
-(``clkbuf_sram_u_dense_g_context_0_u_high_5``), halfway between M5 straps 5.4 um apart. Those
-straps now stand 2.7 um apart. The 1.31% that record r15 gives for the top's new grid was a hand
-estimate on a scratch grid, and sign-off then read 1.36%.
+The dense tile sets the lane's worst points, at the clock buffers of the dense macros' own clock
+chain (``clkbuf_sram_u_dense_g_context_0_u_low_5`` on VDD and ``..._u_high_5`` on VSS) along the
+lane's north edge. The lane's M5 straps stand 2.7 um apart and the macros keep a halo of 0.15 um,
+because with straps 5.4 um apart the lane's drop was 1.47% on VDD and 0.69% on VSS, with the VSS
+peak at such a buffer halfway between two straps (record r11).
 
 Placement in the lane
 ---------------------
@@ -118,9 +102,8 @@ The four macros stand in a row along the lane's north edge as two facing pairs, 
 buffer, with context 0 in the west. The kit's macros have all their signal pins on the west edge,
 so the west macro of each pair is mirrored (MY), and the pins of both face a channel of 8.27 um
 between them. The pins stand on M4 tracks, and a strip of 1.30 um along each pin edge is kept
-for hold buffers. The B store stands on the west edge below the row. In the lane's current build,
-started on commit a4ec272, the floorplan stage placed them as follows, on a die of
-85.644 x 162.270 um.
+for hold buffers. The B store stands on the west edge below the row. The floorplan stage places
+them as follows, on a die of 85.644 x 162.270 um.
 
 ==================================  ======  ===========  ===================
 instance                            shape   orientation  lower left (um)

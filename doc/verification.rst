@@ -174,17 +174,15 @@ last runs of the commands under Commands, with the bench as it stands.
    * - ``ssu_top``
      - all
      - 29 of 30, 1 proved equivalent
-     - 28 of 30, 16 set aside by rule and redrawn
+     - 28 of 30, 1 set aside by rule
    * - ``ssu_top``
      - control
      - 19 of 20
      - 17 of 20, 1 proved equivalent
 
-Before the row-end and train checks of the ``latency`` and ``limits`` runs, the default draw stood
-at 16 of 20 in the lane's control draw, and at 27 of 30 and 16 of 20 at the top. The train behind
-``{1, 3, 5, 7, 95, 97, 99, 100}`` was added later and lifted the top's ``--seed 2`` control draw
-from 15 to 16 of 20, and the rows beside a busy lane lifted it to 17 of 20. These checks catch the
-following mutants, numbered as in the current draws.
+The row-end and train checks of the ``latency`` and ``limits`` runs, the train behind
+``{1, 3, 5, 7, 95, 97, 99, 100}`` and the rows beside a busy lane catch the following mutants,
+numbered as in the current draws.
 
 .. list-table::
    :header-rows: 1

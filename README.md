@@ -13,11 +13,11 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is not signed off. The latest `make signoff` (record r29, commit 80002f3) gave
-`SIGNOFF PASS` at `ssu_lane` and `SIGNOFF OPEN` at `ssu_top`, whose two throughput and latency
-goals are missed and listed in `signoff/pending`, and our own macro-path check at the kit's
-slow-to-typical ratio failed on the staging register files. RTL is frozen (commit 4440fcb,
-`doc/plan.rst`, RTL freeze).
+The design is not signed off. The latest `make signoff` (record r30, commit a4d9da5) gave
+`SIGNOFF PASS` at `ssu_lane` and `SIGNOFF OPEN` at `ssu_top`, whose three goals (beats and
+gathered rows per 1000 cycles, and latency) are missed and listed in `signoff/pending`, and our
+own macro-path check at the kit's slow-to-typical ratio failed on the staging register files.
+RTL is frozen (commit 4440fcb, `doc/plan.rst`, RTL freeze).
 
 ## Release
 
@@ -25,22 +25,25 @@ Release 1.0 is commit 56bf2c2 (tag `v1.0`), whose `make signoff` gave `SIGNOFF P
 levels (record r28). Its testbench measured throughput after a pause of the tensor engine and of
 the sender, and took the latency figure only over rows whose first match lies in their first
 compare, and its sign-off timed the SRAM macros on their typical views with a 10% derate. Judged
-as the targets state, the same RTL misses both testbench goals and the macro-path check, so release
-1.0 is not signed off either.
+as the targets state, the same RTL misses the testbench's throughput and latency goals and the
+macro-path check, so release 1.0 is not signed off either.
 
-The hand-off views are those of record r29: `make signoff NUM_CORES=8 SIGNOFF_JOBS=12` on a clean
-clone of commit 2e1257d, updated during the lane's build to commit 80002f3, which changes only
-`runs/signoff.csv`, and not stopped. It ran for 4 hours 27 minutes, and 21 of its 22 steps passed
-or are open. The failed step is `macro-ss-func`, listed under `macro_ss` in `signoff/pending`. Its
-RTL, flow and layout scripts are those of release 1.0 with the three flow commits after it
-(f34eaab, a8906fc and cff46af).
+The hand-off views and the routed databases are those that record r29 built: `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=12` on a clean clone of commit 2e1257d (updated during the lane's build
+to commit 80002f3), not stopped, in 4 hours 27 minutes. Their RTL, flow and layout scripts are
+those of release 1.0 with the three flow commits after it (f34eaab, a8906fc and cff46af). Record
+r30 ran `make signoff` again on a copy of that build at commit a4d9da5, which changes only the
+testbench, the documents and `runs/signoff.csv`. Every layout stage and the views were found up
+to date by the content of their inputs, both levels were signed off again, and 21 of the 22 steps
+passed or are open. The failed step is `macro-ss-func`, listed under `macro_ss` in
+`signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from record r29: the lane's and the top's whole sign-off runs, flat
+Every figure below comes from record r30: the lane's and the top's whole sign-off runs, flat
 timing, the IR sum and the macro-path check on those runs, and our own checks on the final
-databases. The utilization and channel rows are the frozen floorplan's, which the run's floorplan
-checks passed. Bench figures are the same at both levels.
+databases of record r29. The utilization and channel rows are the frozen floorplan's, which the
+run's floorplan checks passed. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -56,7 +59,7 @@ checks passed. Bench figures are the same at both levels.
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 0.999% VDD, 0.945% VSS (lanes' power counted); sum 1.330% VDD, 1.215% VSS (`make check-ir-sum`) | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.031% VDD, 0.946% VSS (lanes' power counted); sum 1.361% VDD, 1.216% VSS (`make check-ir-sum`) | met |
 | cells as placed, whole unit | about 108,000 | 111,488 (4 x 20,547 + 29,300, +3.2%, placement stages) | met |
 | no 256x128 macro | none in any netlist or database | none in 33 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
@@ -65,12 +68,14 @@ checks passed. Bench figures are the same at both levels.
 The throughput figures are the fewest beats and gathered rows in any window of 1000 cycles between
 a tile's first and last A beats (the first tile's from its first gathered row), over the eight
 tiles of the workload run: rows of 1 beat, then of 32, 32, 16, 32, 1 to 4, 1 to 32 and 32 beats.
-The run keeps to the conditions of the interface specification (Throughput): all four lanes in the
+The windows leave out the 33 cycles of each tile change, in which 47 to 84 rows fall short of four
+a cycle (seeds 1 to 16), and the first tile's start, in which the port takes about 160 beats in
+about 260 cycles and no row is gathered. The run keeps to the conditions of the interface specification (Throughput): all four lanes in the
 mask, `te_ready` held high, every A beat eight real entries of which four match, at most four
 compares a beat (at `WINDOW` 4, a beat within eight B entries of the row's previous position),
 rows in groups of four of one length and at most 32 beats long, and tiles gathered long enough to
-hide the next fill. With seeds 1 to 16, run by hand on the commit that brought this workload, the
-worst windows held 908 to 912 beats and 3860 to 3876 rows. The interface specification gives the
+hide the next fill. With seeds 1 to 16, run by hand on the bench of commit 0b3ad7d, the worst
+windows held 908 to 912 beats and 3860 to 3876 rows. The interface specification gives the
 figures of each tile. Outside the conditions the rate falls further: rows whose lengths differ
 within a group of four gave 725 to 821 beats and 3030 to 3305 rows in their tile's worst window
 (`+mixed_rows`), and short rows with beats spread over 4 to 40 B entries of a fiber whose
@@ -104,8 +109,11 @@ Open:
   window, listed in `signoff/pending`. The port and the gathers run at exactly the same rate, so
   the staging queues stay full after the first tile's fill and a cycle that a lane loses is not
   made up (`doc/plan.rst`, Throughput). A 32-beat row then meets a full queue, and each tile
-  change stops the lanes' intersectors for the 32 B-store writes. Not mended: a mend needs
-  RTL in the staging read and a new layout of the top.
+  change stops the lanes' intersectors for the 32 B-store writes. Not mended. Keeping room for a
+  32-beat row would need the port to hold back beats while a lane's queue is deep, which is RTL
+  in the staging path and a new layout of the top, and the tile-change and idle-cycle losses
+  would still miss both goals. The figures are the worst measured over the workload's streams,
+  not bounds over every stream that meets the conditions.
 - Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`. A
   row whose first match lies in compare k takes 11 + k cycles, and the window of four entries
   sets k. Not mended.
