@@ -393,43 +393,33 @@ the fall of ``core_hold``, and no run times a reset that closely.
 Commands
 --------
 
-These commands run the bench alone (as the CI does), the mutants check with both draws and the
-coverage check at each level. The times are wall-clock times on the build machine with two
-jobs, while other work of the project ran beside them. The earlier runs with four jobs took about
-half as long.
+These commands run the bench alone (as ``make bench`` does), and the bench, the mutants check
+with both draws and the coverage check at each level. The times are wall-clock times of their
+last runs, on the bench of commit 0b3ad7d, while other work of the project ran beside them.
 
 .. code-block:: sh
 
-   signoff run signoff/ssu_lane.toml --only lock,design,bench -j 2 --out build/verif/bench_lane
-   signoff run signoff/ssu_top.toml --only lock,design,bench -j 2 --out build/verif/bench_top
-   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 2 --out build/verif/mut_lane
-   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants -j 2 --seed 2 --out build/verif/mut_lane_s2
-   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 2 --out build/verif/mut_top
-   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants -j 2 --seed 2 --out build/verif/mut_top_s2
-   signoff run signoff/ssu_lane.toml --only coverage -j 2 --out build/verif/cov_lane
-   signoff run signoff/ssu_top.toml --only coverage -j 2 --out build/verif/cov_top
+   signoff run signoff/ssu_top.toml --only lock,design,bench -j 4 --out build/signoff/bench_top
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/mut_lane
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/mut_top
+   signoff run signoff/ssu_lane.toml --only lock,design,bench,mutants --seed 2 -j 3 --out build/signoff/mut2_lane
+   signoff run signoff/ssu_top.toml --only lock,design,bench,mutants --seed 2 -j 3 --out build/signoff/mut2_top
 
 .. list-table::
    :header-rows: 1
 
    * - command
      - time
-   * - lane bench
-     - 1 min 4 s
    * - top bench
-     - 55 s
-   * - lane coverage
-     - 1 min 10 s
-   * - top coverage
-     - 1 min 36 s
-   * - lane bench and mutants, default draw
-     - 3 min 26 s
+     - 32 s
+   * - lane bench, mutants and coverage, default draw
+     - 1 min 54 s
+   * - top bench, mutants and coverage, default draw
+     - 3 min 52 s
    * - lane bench and mutants, ``--seed 2``
-     - 4 min 1 s (twice)
-   * - top bench and mutants, default draw
-     - 5 min 48 s
+     - 3 min 5 s
    * - top bench and mutants, ``--seed 2``
-     - 10 min 2 s and 10 min 27 s
+     - 6 min 22 s
 
 Gaps
 ----
