@@ -156,6 +156,16 @@ ci:
 bench:
 	signoff run signoff/ssu_top.toml --only lock,design,bench -j 4 --out build/signoff/bench_top
 
+# Streams within the throughput condition that give the fewest beats and rows, by hand and outside CI
+.PHONY: throughput-search
+throughput-search: bench
+	python3 scripts/throughput_search.py --bench build/signoff/bench_top/bench/obj/bench --out build/search
+
+# The loss of each lane in the workload run's worst windows, from queue traces of seeds 1 to 16
+.PHONY: throughput-losses
+throughput-losses: bench
+	python3 scripts/throughput_losses.py --bench-dir build/signoff/bench_top/bench --out build/losses
+
 check-floorplan-lane-bad: $(LANE)/5_place.odb
 	@if $(CHECK_FLOORPLAN) --level lane --odb $< --utilization 0.53 --max-layer M7; then \
 	  echo "check-floorplan-lane-bad: the check passed the lane with signals allowed on M7"; exit 1; \

@@ -27,7 +27,7 @@ each transfer against the reference model with a scoreboard.
      - serious
      - The packet of tile n+1 is sent right after the B fiber of tile n. The unit keeps three
        descriptors, and a fill starts as soon as its buffer is released.
-     - bench run workload (beats and rows per 1000 cycles over seven tile changes)
+     - bench run workload (beats and rows per 1000 cycles over twelve tile changes)
    * - 2
      - Every row scanned its B fiber from word 0. A row such as {1, 64, ..., 448} against the even
        coordinates 0 to 510 needed about 30 compares for 4 gathered rows, about 0.13 rows a cycle
@@ -112,10 +112,11 @@ each transfer against the reference model with a scoreboard.
        quarter rate for that row, about 2.6 rows a cycle overall.
      - minor
      - No change to the design. The interface specification states 32 beats as the longest row
-       of its throughput condition and gives the measured rate of 32-beat rows that meet full
-       staging queues.
+       of its throughput condition, bounds what 32-beat rows that meet full staging queues cost a
+       window, and gives the measured rates.
      - bench runs long_rows (32-beat rows, 64-beat rows that stall) and workload (32-beat tiles
-       after tiles of 1-, 32-, 16- and mixed-length rows)
+       after tiles of 1-, 32-, 16- and mixed-length rows, and five streams in which 32-beat rows
+       meet full and part-full staging queues)
    * - C1
      - A registered ``te_ready`` cannot run a valid/ready port at one row a cycle, because the unit
        sees a drop a cycle late and then repeats or loses a row. An unregistered ``te_ready``

@@ -380,10 +380,12 @@ Throughput
 The port and the four lanes are built for the same rate. A lane gathers one row a cycle, so with
 four matches in each A beat it needs one beat every four cycles, and the four lanes together need
 the port's one beat a cycle. Because the rates are equal, a cycle that a lane or the port loses is
-never made up, and the unit runs below one beat and four gathered rows a cycle, in the worst
-window of 1000 cycles by about 9% and 3.5%. The figures below were measured under these conditions:
+never made up. Under the conditions below no window of 1000 cycles holds fewer than 877 beats or
+3739 gathered rows, which is 12% and 7% below the full rate. The argument for these bounds and the
+streams that test them follow the conditions.
 
-* All four lanes are in the mask and ``te_ready`` is held high.
+* All four lanes are in the mask, ``te_ready`` is held high and the sender offers a beat in every
+  cycle.
 * Every A beat has eight real entries of which four match, and takes at most four compares under
   the rule given in Latency. The unit is built with ``WINDOW`` 4, so a beat of eight real entries
   takes at least two compares (one for each half), and four compares always suffice when the
@@ -393,56 +395,109 @@ window of 1000 cycles by about 9% and 3.5%. The figures below were measured unde
   four matches.
 * Rows come in groups of four of one length, so that every lane gets the same number of beats in
   each turn of the round robin. No row is longer than 32 beats.
-* Each tile is gathered for at least 256 cycles plus the NoC latency (from a fill's first read
-  address to its first data beat), so that the fill of the next tile is hidden.
+* Every tile but the last has at least 512 A beats. The next tile's fill starts when the tile
+  before this one is released and takes 256 cycles after the NoC latency (10 to 14 ``noc_clk``
+  cycles in the testbench), and with 512 beats it is done before the lanes need it. A shorter tile
+  can leave the lanes waiting for the fill.
 
 A window is any 1000 cycles between a tile's first and last A beats. The B fiber and packet that
 come between two tiles' A rows fall outside every window. Nothing hides the fill of the first
 tile of a stream, so its windows start at its first gathered row. With the testbench's read
-latency of 10 to 14 ``noc_clk`` cycles, that row leaves about 260 cycles after the tile's first A
-beat, and until then the port takes about 160 beats (32 in each lane's staging queue and the rest
-in the lanes' beat FIFOs) and then waits.
+latency, that row leaves about 260 cycles after the tile's first A beat, and until then the port
+takes about 160 beats (32 in each lane's staging queue and the rest in the lanes' beat FIFOs) and
+then waits.
 
-The table gives the fewest beats and gathered rows in any window of each tile of the testbench's
-``workload`` run with seeds 1 to 16. These are measured figures for these streams and not bounds.
-The last column counts only the windows that start at least 150 cycles after the tile's first A
-beat.
+What a window can lose
+~~~~~~~~~~~~~~~~~~~~~~
 
-==================  ===================  ===========  ==============  ===================
-row length          row length of the    beats        gathered rows   gathered rows, from
-                    tile before                                       150 cycles on
-==================  ===================  ===========  ==============  ===================
-1 beat              none (first tile)    987 to 991   4000            4000
-32 beats            1 beat               908 to 912   3860 to 3876    3919 to 3932
-32 beats            32 beats             1000         3925 to 3936    3994 to 4000
-16 beats            32 beats             1000         3950 to 3960    3997 to 4000
-32 beats            16 beats             1000         3931 to 3943    3996 to 4000
-1 to 4 beats        32 beats             1000         3947 to 3955    3997 to 4000
-1 to 32 beats       1 to 4 beats         1000         3927 to 3954    3982 to 3999
-32 beats            1 to 32 beats        1000         3922 to 3933    3993 to 3998
-==================  ===================  ===========  ==============  ===================
+The port loses a beat only when it is refused, which happens only when the staging queue of the
+current row's lane holds 32 beats. A lane loses a row only in a cycle in which it has nothing to
+gather. Three things cause these losses.
 
-Over these streams the unit took at least 908 beats and delivered at least 3860 gathered rows in
-every window, and at least 1000 beats and 3919 rows from 150 cycles after a tile's first A beat.
-Three things cost the missing beats and rows:
+Refused rows. A lane with a full queue takes a beat from it every four cycles on average, so a row
+of n beats that meets a full queue is in after at most 4n cycles, and the port loses at most 3n of
+them, 96 for a 32-beat row. While the port waits, the other three lanes gather without receiving,
+and each of their queues falls by a beat every four cycles. Outside refusals the port and the
+lanes move beats at the same rate, so a queue rises again only by the cycles in which its own lane
+idles, a quarter of a beat for each. A refused 32-beat row leaves every lane too low at the start
+of its next row for a row of up to 32 beats to fill its queue (a 32-beat row adds 24 beats to its
+queue on the way in), and each idle cycle after that buys at most one more refused cycle. The
+idle cycles of a lane that has run dry only bring its queue back to empty, not towards full. So a
+window holds one refused row of at most 96 cycles, plus one refused cycle for each cycle in which
+the refused lane idles with beats held.
 
-* The staging queues stay full. While the first tile's fill runs, the port fills every lane's
-  queue, and because the port and the lanes run at the same rate the backlog stays for as long as
-  the load lasts. A row enters its queue at one beat a cycle and leaves at one beat every four
-  cycles, so a 32-beat row needs 24 free places. When it meets a full queue, the port takes its
-  beats at the lane's quarter rate until the row is in, and the other lanes run dry before their
-  own rows of the tile arrive. In the 32-beat tile after the one-beat tile, the port took one beat
-  every four cycles for about 115 cycles, and with seed 1 two lanes sent no row in 43 and 75
-  cycles of the worst window.
-* A tile change stalls the lanes. The next tile's B fiber takes the trunk for 32 cycles, and each
-  of its beats is written into the B store of every lane, which stops the lane's intersector for
-  that cycle. The lanes gather from their match FIFOs meanwhile, and these run dry. About 100 to
-  150 rows are lost around each B fiber, 47 to 84 of them before the next tile's first A beat and
-  40 to 77 in the 300 cycles after it (tile changes into the 32-beat tile after one-beat rows
-  aside, whose loss the staging queues add to).
-* A lane idles for a cycle when its match FIFO runs dry, which happens when a beat's matches come
-  in later compares than those of the beats before it. This costs up to 18 rows a window once a
-  tile has settled.
+Lanes behind a refused row. In a group of four 32-beat rows, the row of lane l starts 32 times l
+cycles after the row of lane 0, and later still by the time the port waits on lane 0's row. That
+wait is four cycles longer for every beat that lane 0's queue held when the group began, and after
+rows of one length the other queues hold about as many, so the level cancels out. Lanes 2 and 3
+run out of work 32 and 64 cycles before their rows arrive, and lane 1 as its row arrives. A lane
+that ran dry sends its next row 11 + k cycles after that row's first beat is taken, for a first
+match in compare k (Latency), and k is at most 4. Every beat by which lane 0's queue stood above
+another lane's, counted as if both had received the same beats, adds four cycles. The queues drift
+apart in this sense only by the difference between their lanes' idle cycles, and the dry times of
+lanes 2 and 3 in the workload's worst windows (at most 23 and 54 cycles, against 32 and 64 less
+the beats they hold beyond their queues) show no such drift. The table allows one beat.
+
+Lanes idle with beats held. Each beat of the B fiber before a tile stops every lane's
+intersector for a cycle, and the lanes gather from their match FIFOs until these run dry. From the
+tile's first A beat each lane sends no row for 8 to 14 cycles while its intersector restarts, and
+more while its match FIFO fills again. A lane also idles with beats held when a beat's matches
+come in later compares than those of the beats before it while its match FIFO is low, mostly at
+the start of long rows. In the workload run with seeds 1 to 16 no lane idled with beats held for
+more than 27 cycles in a window, restart included. A beat of four compares still keeps pace with
+the gather: a tile of one-beat rows that all take four compares gave 4000 rows in every window
+(``+test=workload +tiles=2000x1 +span_rows +least=4``).
+
+The table adds the largest of each loss. The idle figure with beats held is measured, and the
+others follow from the queue depth, the rates and the latency. The rows' bound counts no work
+held beyond the queues.
+
+=============================================  ===========  ===============
+loss in one window                             beats        gathered rows
+=============================================  ===========  ===============
+one refused 32-beat row                        96
+lanes 1 to 3 behind it, to their rows                       0 + 32 + 64
+their first rows after running dry                          3 x 15
+queues one beat apart when the group begins                 3 x 4
+lanes idle with beats held                     27           4 x 27
+total                                          123          261
+=============================================  ===========  ===============
+
+Streams that test the bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's ``workload`` run sends six streams, each from a core reset, and takes the fewest
+beats and rows over every window of every tile. The table gives each stream's worst tile with
+seeds 1 to 16. A tile is written as runs of rows: 128x16 is 128 rows of 16 beats, and a slash
+starts the next tile.
+
+======================================================  =====  ===========  ==============
+stream                                                  tile   beats        gathered rows
+======================================================  =====  ===========  ==============
+eight tiles of 1, 32, 32, 16, 32, 1 to 4, 1 to 32 and   1      908 to 912   3860 to 3876
+32 beats
+128x16/2000x1/64x32                                     2      953 to 956   3837 to 3853
+256x1,12x32,832x1,8x32,512x1,4x32,400x1                 0      894 to 901   3917 to 3929
+396x1,4x4,4x16,8x32,32x2,1184x1                         0      896 to 900   3920 to 3926
+two tiles of 300x1,12x16,512x1,12x16,280x1,4x32,        0      942 to 947   3919 to 3927
+268x1,8x32,272x1,12x16
+20x8,40x8,40x8/512x1/40x2,64x32                         2      928 to 932   3836 to 3851
+======================================================  =====  ===========  ==============
+
+The other tiles of the first stream took 1000 beats and 3922 to 4000 rows in every window (its
+first tile 987 to 991 beats). The run gives 898 beats and 3839 rows with seed 1, the figures that
+sign-off records, and 894 to 899 beats and 3836 to 3850 rows with seeds 1 to 16.
+
+The beats come within 17 of their bound in a first tile where 32-beat rows meet the full queues
+soon after the first gathered row, and the rows within 97 of theirs where 32-beat rows open a
+tile after short rows, with the queues at about 19 beats. The bound takes the largest idle with
+beats held, which came after long rows, together with the refused row, which costs most after
+short rows. In the worst streams the port was refused for at most 106 cycles, lanes 1 to 3 held
+two to three beats in their beat FIFOs and match FIFOs beyond their queues, so they ran dry about
+12 cycles later than the bound allows, and their first matches came in the first or second
+compare. ``make throughput-search`` runs the bench on 800 random streams within
+the conditions and then on changed copies of the worst, and found none below 894 beats or
+3834 rows (2,240 streams with its default settings).
 
 Outside the conditions the rate falls further. When each row of a tile draws its own length from
 1 to 32 beats, the lanes get unequal work, and the worst windows of that tile held 725 to 821

@@ -313,27 +313,26 @@ compare that moves the B window by a whole word takes the B store's one read a c
 needs two reads of its own.
 
 The full rate leaves no margin. The port and the four gathers run at exactly one beat and four
-rows a cycle, so a lane never has work queued to spare. When a beat's matches come in later
-compares than those of the beats before it, or a new row starts with the match FIFO nearly
-empty, the FIFO runs dry for a cycle and the lane idles. That cycle is not made up while the load
-lasts. Queued work that would cover these cycles can only be built by holding matches back, which
-the 12-cycle latency does not allow.
+rows a cycle, so a lane never has work queued to spare, and a cycle that the port or a lane loses
+is not made up while the load lasts. Queued work that would cover these cycles can only be built
+by holding matches back, which the 12-cycle latency does not allow.
 
 A row enters its lane's queue at one beat a cycle and leaves at one beat every four cycles, so
 while a row of n beats arrives its lane's backlog grows by about three quarters of n. An empty
 32-beat queue takes a row of about 42 beats at the full rate, a little more with the lane's beat
 FIFO. The queues are seldom empty, though. While the first tile's fill runs, the port fills every
-queue, and since the port and the lanes run at the same rate that backlog stays as long as the
-load lasts. A 32-beat row needs 24 free places. When it meets a full queue, the port takes its
-beats at the lane's quarter rate until the row is in, and the other lanes run dry before their
-own rows arrive. Rows of 32 beats after short rows therefore cost about 9% of the port's beats
-and 3.5% of the rows in the window where they start. A row of more than about 42 beats fills
-even an empty queue, and the port then runs at the lane's quarter rate until the row has drained. The
-interface specification gives the measured rates (Throughput).
+queue, and because the rates are equal the backlog falls only while the port is refused. A 32-beat
+row needs 24 free places. When it meets a full queue, the port takes its beats at the lane's
+quarter rate for up to 96 cycles, and the lanes behind it run dry before their own rows arrive.
+Together with the cycles in which lanes idle with beats held, such as the restart after a tile
+change, a window of 1000 cycles can lose up to 123 beats and 261 gathered rows this way. The interface specification derives these bounds and gives the
+measured rates (Throughput). A row of more than about 42 beats fills even an empty queue, and the
+port then runs at the lane's quarter rate until the row has drained.
 
 The fill of a 256-row buffer takes 256 cycles plus the NoC latency. It starts when the next
-tile's packet is decoded and its buffer is released, and it is hidden when a tile is gathered for
-at least that long and the packet follows the previous B fiber.
+tile's packet is decoded and its buffer is released, once the lanes have finished the tile two
+before it, which used the same buffer. It is hidden when every tile but the last has at least 512
+A beats and the packet follows the previous B fiber.
 
 Note that B fibers and packets use port cycles that carry no A rows. A 256-entry B fiber takes 32
 port cycles, and each of its beats is written into every lane's B store, which stops the lane's

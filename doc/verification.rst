@@ -41,16 +41,19 @@ one thread), on the build machine.
      - clk cycles
      - time (s)
    * - ``workload``
-     - eight tiles of about 2,000 A beats on all four lanes, built to the throughput condition,
-       with ``te_ready`` high and no pause: rows of 1 beat (the first tile), then of 32, 32, 16,
-       32, 1 to 4, 1 to 32 and 32 beats, in groups of four of one length. It counts beats and
-       gathered rows in every window of 1,000 cycles between a tile's first and last A beats (the
-       first tile's from its first gathered row), and prints the fewest of each over all tiles as
-       the throughput figures, which the sign-off goals judge. Two options leave the condition
-       and are not sign-off runs: ``+wide_beats`` spreads short rows' beats over up to 40 B
-       entries, and ``+mixed_rows`` gives every row its own length.
-     - 17,195
-     - 1.34
+     - six streams on all four lanes, each from a core reset, built to the throughput condition,
+       with ``te_ready`` high and no pause. The first has eight tiles of about 2,000 A beats with
+       rows of 1 beat (the first tile), then of 32, 32, 16, 32, 1 to 4, 1 to 32 and 32 beats, in
+       groups of four of one length. The other five are written as runs of rows (interface
+       specification, Throughput), and in them 32-beat rows meet full and part-full staging
+       queues. It counts beats and gathered rows in every window of 1,000 cycles between a tile's
+       first and last A beats (a first tile's from its first gathered row), and prints the fewest
+       of each over all tiles as the throughput figures, which the sign-off goals judge. Options
+       for hand runs: ``+wide_beats`` and ``+mixed_rows`` leave the condition, ``+tiles=`` sends
+       one stream of its own, and ``+least=N`` with ``+span_rows`` keeps rows whose beats all take
+       at least N compares.
+     - 38,871
+     - 2.14
    * - ``latency``
      - rows sent one at a time into an idle unit, each timed against ``11 + k`` from the model, and
        the latency figure, the largest over all of them. Also rows that run past the end of short B fibers and end in the drain,
@@ -390,6 +393,23 @@ shown whether the top can send such a start word, so the arm is left uncovered a
 The NoC reset arm needs a NoC reset to arrive in the few NoC cycles between the end of a flush and
 the fall of ``core_hold``, and no run times a reset that closely.
 
+Throughput streams
+------------------
+
+Two hand-run tools back the bounds of the interface specification (Throughput), and neither is
+part of sign-off or CI. ``make throughput-search`` runs the bench's ``workload`` run on streams
+passed with ``+tiles=``: 800 drawn at random within the throughput condition, then 30 rounds of
+changed copies of the six worst for beats and 30 for rows. Its last run, on the bench as it
+stands, tried 2,240 streams in about four minutes and found none below 894 beats or 3834 gathered
+rows. The stream ``20x8,40x8,40x8/512x1/40x2,64x32`` of the workload run came from an earlier
+search of the same kind. ``make throughput-losses`` builds the bench with ``THROUGHPUT_TRACE``,
+which traces the staging queues, beat FIFOs and match FIFOs through hierarchical names, runs the
+workload with seeds 1 to 16 and splits each lane's idle cycles in the worst windows into dry
+cycles, the wait for the first row after running dry, and the rest. Its last run gave a restart of
+8 to 14 cycles at a tile's first A beat, at most 27 cycles a lane with beats held, at most 14
+cycles to the first row after running dry, at most 23 and 54 dry cycles in lanes 2 and 3, and at
+most 106 refused cycles in a window.
+
 Commands
 --------
 
@@ -425,9 +445,14 @@ Gaps
 ----
 
 * Timing is checked exactly only in the ``latency`` run. The throughput windows are counted, and
-  only the sign-off goals judge them. Rows that
+  only the sign-off goals judge them. The bench does not compare them with the bounds of the
+  interface specification, and the bounds' figure for lanes idle with beats held (27 cycles in a
+  window) is the largest seen in the workload run with seeds 1 to 16, not derived. Rows that
   wait for B-store writes, fills, credits or ``te_ready`` are checked for content and order, not
   for their cycle.
+* The condition that every tile but the last has at least 512 A beats, which hides the next fill,
+  is checked on the stream lists of the workload run, not by watching the fills. A search stream
+  with tiles of 296 beats, outside the condition, made the lanes wait for the fill.
 * The bench does not check that a match goes out early only when its lane would otherwise idle,
   except for the directed rows in ``latency``.
 * The round robin of the staging read is timed only with two lanes in the mask. With three or four

@@ -7,6 +7,7 @@ package ssu_tb_pkg;
 
   typedef class fiber_item;
   typedef int int_queue_t[$];
+  typedef string string_queue_t[$];
 
   class random_source;
     logic [63:0] state;
@@ -137,6 +138,7 @@ module ssu_tb;
   localparam int WORKLOAD_TILE_BEATS = 2000;
   localparam int WORKLOAD_SETTLE = 150;
   localparam int WORKLOAD_WINDOW = 1000;
+  localparam int TILE_BEATS_HIDING_FILL = 512;
 
   // The core reset reaches the NoC side through its synchronizer, so a burst raised within this
   // time after the reset edge still counts as raised before it.
@@ -922,6 +924,55 @@ module ssu_tb;
     return row;
   endfunction
 
+  // A row built word by word: beat k of a row that starts at B word w holds four coordinates of
+  // word w + k and four coordinates that are in no B entry, between the word's first entry and one
+  // past its last. A row is kept when the model charges every beat between least and most compares.
+  function automatic bit build_word_row(tile_plan plan, int beats, int least, int most, output entry_queue_t row);
+    int words;
+    words = plan.b_length / WORD_ENTRIES;
+    if (beats > words) return 1'b0;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      int word;
+      int match_compare;
+      int close_compare;
+      int beat_compares[$];
+      int full_compares;
+      bit usable;
+      row.delete();
+      word = stim.range(0, words - beats);
+      for (int b = 0; b < beats; b++) begin
+        int first;
+        int picked[$];
+        int free[$];
+        int coords[$];
+        first = WORD_ENTRIES * (word + b);
+        while (picked.size() < 4) begin
+          int index;
+          index = stim.range(first, first + WORD_ENTRIES - 1);
+          if (!(index inside {picked})) picked.push_back(index);
+        end
+        free = free_coords(plan, int'(plan.b_coord[first]), int'(plan.b_coord[first + WORD_ENTRIES - 1]) + 2);
+        foreach (picked[i]) coords.push_back(int'(plan.b_coord[picked[i]]));
+        for (int i = 0; i < 4; i++) coords.push_back(free[i]);
+        coords.sort();
+        foreach (coords[i]) row.push_back('{coord: 16'(coords[i]), value: nonzero_value()});
+      end
+      window_walk(WINDOW, plan.b_coord, row_coords(row), match_compare, close_compare, beat_compares, full_compares);
+      usable = 1'b1;
+      foreach (beat_compares[b]) if (beat_compares[b] < least || beat_compares[b] > most) usable = 1'b0;
+      if (usable) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic entry_queue_t word_row(tile_plan plan, int beats, int least, int most);
+    entry_queue_t row;
+    if (!build_word_row(plan, beats, least, most, row)) begin
+      fail($sformatf("no %0d-beat word row with %0d to %0d compares a beat", beats, least, most));
+    end
+    return row;
+  endfunction
+
   // Random row: entries drawn around a random start in B, each a match with the given chance
   function automatic entry_queue_t random_row(tile_plan plan, int entries, int match_percent, int spread);
     bit          used[int];
@@ -1276,58 +1327,100 @@ module ssu_tb;
     end
   endfunction
 
-  task automatic run_workload();
-    tile_plan plans[$];
-    string    kinds[$];
-    int       fewest_beats;
-    int       fewest_rows;
-    int       short_windows;
-    int       windows;
-    bit       wide;
-    bit       mixed;
-    int       span;
-    int       compare_limit;
-
-    max_cycles = 40000;
-    latency_min = 10;
-    latency_max = 14;
-
-    // Eight tiles of about 2,000 A beats cover the row lengths of the throughput condition (1 to
-    // 32 beats) and changes of length between tiles: one-beat rows first, then 32-beat rows after
-    // them and after 32-, 16-, mixed and short rows. Spans of up to 12 B entries give some short
-    // beats that take exactly four compares, and the model keeps every beat within four. Rows of
-    // 16 and 32 beats take spans of at most eight, which always fit four compares.
-    // Two options leave the condition and are run by hand, not by the sign-off: +wide_beats spreads
-    // the beats of short rows over up to 40 B entries that lie 1 to 3 apart, and +mixed_rows draws
-    // every row's length on its own, so the lanes get unequal work.
-    wide = $test$plusargs("wide_beats");
-    mixed = $test$plusargs("mixed_rows");
-    span = wide ? 40 : FULL_RATE_SPAN + 4;
-    compare_limit = wide ? 64 : BEAT_COMPARES;
-    if (wide) max_cycles = 120000;
-    if (mixed) max_cycles = 200000;
-    kinds = '{"1-beat", "32-beat", "32-beat", "16-beat", "32-beat", "1- to 4-beat", "1- to 32-beat", "32-beat"};
-
-    // Wide beats leave too few free coordinates for long rows in a fiber of 256 entries
-    if (wide) foreach (kinds[n]) kinds[n] = "1- to 4-beat";
-    foreach (kinds[n]) begin
-      tile_plan plan;
-      plan = new_plan(40'h00_0100_0000 + 40'(n * 'h2_0000), 4'hF, 1'(n % 2));
-      if (wide) spread_b(plan, 256, stim.range(0, 64), 1, 3);
-      else spread_b(plan, 256, stim.range(0, 64), 2, 6);
-      case (kinds[n])
-        "1-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 1, span, compare_limit, mixed);
-        "16-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 16, 16, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
-        "32-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 32, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
-        "1- to 4-beat": workload_short_rows(plan, WORKLOAD_TILE_BEATS, span, compare_limit, mixed);
-        default: workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
-      endcase
-      plans.push_back(plan);
+  // A throughput row whose every beat takes at least the given compares, for hand runs
+  function automatic entry_queue_t span_row(tile_plan plan, int beats, int least);
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      entry_queue_t row;
+      int           match_compare;
+      int           close_compare;
+      int           beat_compares[$];
+      int           full_compares;
+      bit           usable;
+      if (build_throughput_row(plan, beats, FULL_RATE_SPAN + 4, row)) begin
+        window_walk(WINDOW, plan.b_coord, row_coords(row), match_compare, close_compare, beat_compares,
+                    full_compares);
+        usable = 1'b1;
+        foreach (beat_compares[b]) if (beat_compares[b] < least) usable = 1'b0;
+        if (usable) return row;
+      end
     end
-    queue_tiles(plans);
-    wait_idle();
-    report_beat_compares("workload", plans, compare_limit);
+    fail($sformatf("no %0d-beat throughput row with at least %0d compares a beat", beats, least));
+    return empty_row();
+  endfunction
 
+  // Tiles written as runs of rows: "256x1,12x32/128x16" is a tile of 256 one-beat rows and then 12
+  // rows of 32 beats, followed by a tile of 128 rows of 16 beats. Every run is a multiple of four
+  // rows, so that each group of four has one length. Rows are word rows on a B fiber of 256 entries
+  // that rise by 3 to 6.
+  function automatic void spec_tiles(string spec, int least, int most, ref tile_plan plans[$]);
+    tile_plan plan;
+    int       number;
+    int       rows;
+    plan = null;
+    number = 0;
+    rows = 0;
+    for (int i = 0; i <= spec.len(); i++) begin
+      byte c;
+      c = i < spec.len() ? spec.getc(i) : "/";
+      if (plan == null) begin
+        plan = new_plan(40'h00_0100_0000 + 40'(plans.size() * 'h2_0000), 4'hF, 1'(plans.size() % 2));
+        spread_b(plan, 256, stim.range(0, 64), 3, 6);
+      end
+      if (c >= "0" && c <= "9") begin
+        number = 10 * number + int'(c - "0");
+      end else if (c == "x") begin
+        rows = number;
+        number = 0;
+      end else if (c == "," || c == "/") begin
+        if (rows == 0 || rows % LANES != 0 || number < 1 || number > 32) begin
+          fail($sformatf("tile list %s: a run needs a multiple of four rows of 1 to 32 beats", spec));
+        end
+        for (int r = 0; r < rows; r++) begin
+          if ($test$plusargs("span_rows")) plan.rows.push_back(span_row(plan, number, least));
+          else plan.rows.push_back(word_row(plan, number, least, most));
+        end
+        rows = 0;
+        number = 0;
+        if (c == "/") begin
+          plans.push_back(plan);
+          plan = null;
+        end
+        if (c == "/" && i < spec.len()) begin
+          int beats;
+          beats = 0;
+          foreach (plans[plans.size() - 1].rows[r]) beats += (plans[plans.size() - 1].rows[r].size() + 7) / 8;
+          if (beats < TILE_BEATS_HIDING_FILL) begin
+            fail($sformatf("tile list %s: tile %0d has %0d A beats, too few to hide the next fill", spec,
+                           plans.size() - 1, beats));
+          end
+        end
+      end else begin
+        fail($sformatf("tile list %s: unexpected character %c", spec, c));
+      end
+    end
+  endfunction
+
+  function automatic string_queue_t spec_kinds(string spec);
+    string_queue_t kinds;
+    int            from;
+    from = 0;
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec.getc(i) == "/") begin
+        kinds.push_back(spec.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    return kinds;
+  endfunction
+
+  // Windows of every tile of one stream. Every window of 1000 cycles that starts at or after a
+  // tile's first A beat and ends by its last A beat counts. Nothing hides the first tile's fill, so
+  // its windows start at its first gathered row instead. The fewest beats and rows from 150 cycles
+  // later are printed beside them, to show how much of the shortfall comes at the start of a tile.
+  function automatic void stream_windows(string stream, tile_plan plans[$], string kinds[$], ref int fewest_beats,
+                                         ref int fewest_rows, ref int short_windows, ref int windows);
+    int measured;
+    measured = 0;
     for (int n = 0; n + 1 < plans.size(); n++) begin
       int_queue_t this_tile;
       int_queue_t next_tile;
@@ -1337,23 +1430,15 @@ module ssu_tb;
       next_tile = a_beat_cycles(plans[n + 1]);
       from = this_tile[this_tile.size() - 1];
       to = next_tile[0];
-      $display("tile change %0d to %0d: %0d cycles from last to first A beat, port idle in %0d of them", n, n + 1,
-               to - from - 1, to - from - 1 - count_between(beat_log, from + 1, to));
+      $display("%s, tile change %0d to %0d: %0d cycles from last to first A beat, port idle in %0d of them", stream, n,
+               n + 1, to - from - 1, to - from - 1 - count_between(beat_log, from + 1, to));
 
       // Rows short of four a cycle between the tiles and in the 300 cycles after
-      $display("tile change %0d to %0d: %0d gathered rows short between the A beats, %0d in the next 300 cycles", n,
-               n + 1, LANES * (to - from - 1) - count_between(transfer_log, from + 1, to),
+      $display("%s, tile change %0d to %0d: %0d gathered rows short between the A beats, %0d in the next 300 cycles",
+               stream, n, n + 1, LANES * (to - from - 1) - count_between(transfer_log, from + 1, to),
                LANES * 300 - count_between(transfer_log, to, to + 300));
     end
 
-    // Every window of 1000 cycles that starts at or after a tile's first A beat and ends by its last
-    // A beat counts. Nothing hides the first tile's fill, so its windows start at its first
-    // gathered row instead. The fewest beats and rows from 150 cycles later are printed beside them,
-    // to show how much of the shortfall comes at the start of a tile.
-    fewest_beats = WORKLOAD_WINDOW;
-    fewest_rows = LANES * WORKLOAD_WINDOW;
-    short_windows = 0;
-    windows = 0;
     foreach (plans[n]) begin
       int_queue_t tile_beats;
       int         first;
@@ -1370,37 +1455,149 @@ module ssu_tb;
       tile_beats = a_beat_cycles(plans[n]);
       first = tile_beats[0];
       if (n == 0) begin
-        first = transfer_log[0];
-        $display("tile 0: first gathered row %0d cycles after the first A beat, %0d beats taken before it",
+        foreach (transfer_log[i]) begin
+          if (transfer_log[i] >= tile_beats[0]) begin
+            first = transfer_log[i];
+            break;
+          end
+        end
+        $display("%s, tile 0: first gathered row %0d cycles after the first A beat, %0d beats taken before it", stream,
                  first - tile_beats[0], count_between(beat_log, tile_beats[0], first));
       end
       last = tile_beats[tile_beats.size() - 1] + 1 - WORKLOAD_WINDOW;
-      if (last < first + WORKLOAD_SETTLE) fail($sformatf("tile %0d is too short for its windows, its A beats span %0d cycles", n,
-                                                         tile_beats[tile_beats.size() - 1] - tile_beats[0]));
+      if (last < first) begin
+        $display("%s, tile %0d, %s rows: no window, its A beats span %0d cycles", stream, n, kinds[n],
+                 tile_beats[tile_beats.size() - 1] - tile_beats[0]);
+        continue;
+      end
+      measured++;
       beat_counts = window_counts(beat_log, first, last, WORKLOAD_WINDOW);
       row_counts = window_counts(transfer_log, first, last, WORKLOAD_WINDOW);
       beats = fewest_at(beat_counts, beats_start);
       rows = fewest_at(row_counts, rows_start);
       beats_start += first;
       rows_start += first;
-      settled_beats = window_counts(beat_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
-      settled_rows = window_counts(transfer_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
+      if (last >= first + WORKLOAD_SETTLE) begin
+        settled_beats = window_counts(beat_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
+        settled_rows = window_counts(transfer_log, first + WORKLOAD_SETTLE, last, WORKLOAD_WINDOW);
+      end else begin
+        settled_beats = beat_counts;
+        settled_rows = row_counts;
+      end
       windows += row_counts.size();
       foreach (row_counts[w]) if (row_counts[w] < LANES * WORKLOAD_WINDOW) short_windows++;
-      $display("tile %0d, %s rows: %0d windows, from clk cycle %0d to %0d", n, kinds[n], last - first + 1, first,
-               last);
-      $display("tile %0d: fewest beats taken %0d (window at clk cycle %0d), fewest gathered rows sent %0d (window at clk cycle %0d, %0.3f ns)",
-               n, beats, beats_start, rows, rows_start, edge_time(rows_start));
-      $display("tile %0d: from %0d cycles later, fewest beats taken %0d, fewest gathered rows sent %0d", n,
+      $display("%s, tile %0d, %s rows: %0d windows, from clk cycle %0d to %0d", stream, n, kinds[n], last - first + 1,
+               first, last);
+      $display("%s, tile %0d: fewest beats taken %0d (window at clk cycle %0d, %0d after the tile's first A beat), fewest gathered rows sent %0d (window at clk cycle %0d, %0d after)",
+               stream, n, beats, beats_start, beats_start - tile_beats[0], rows, rows_start, rows_start - tile_beats[0]);
+      $display("%s, tile %0d: from %0d cycles later, fewest beats taken %0d, fewest gathered rows sent %0d", stream, n,
                WORKLOAD_SETTLE, fewest_at(settled_beats, unused), fewest_at(settled_rows, unused));
       for (int l = 0; l < LANES; l++) begin
         int sent;
         sent = count_between(lane_transfer_log[l], rows_start, rows_start + WORKLOAD_WINDOW);
-        $display("tile %0d: in that window lane %0d sent a gathered row in %0d cycles and none in %0d", n, l, sent,
-                 WORKLOAD_WINDOW - sent);
+        $display("%s, tile %0d: in that window lane %0d sent a gathered row in %0d cycles and none in %0d", stream, n, l,
+                 sent, WORKLOAD_WINDOW - sent);
       end
       if (beats < fewest_beats) fewest_beats = beats;
       if (rows < fewest_rows) fewest_rows = rows;
+    end
+    if (measured == 0) fail($sformatf("%s: no tile is long enough for a window", stream));
+  endfunction
+
+  task automatic run_workload();
+    tile_plan plans[$];
+    string    kinds[$];
+    string    streams[$];
+    string    names[$];
+    string    hand_tiles;
+    int       fewest_beats;
+    int       fewest_rows;
+    int       short_windows;
+    int       windows;
+    bit       wide;
+    bit       mixed;
+    int       span;
+    int       compare_limit;
+    int       least;
+
+    max_cycles = 200000;
+    latency_min = 10;
+    latency_max = 14;
+    fewest_beats = WORKLOAD_WINDOW;
+    fewest_rows = LANES * WORKLOAD_WINDOW;
+    short_windows = 0;
+    windows = 0;
+
+    // Eight tiles of about 2,000 A beats cover the row lengths of the throughput condition (1 to
+    // 32 beats) and changes of length between tiles: one-beat rows first, then 32-beat rows after
+    // them and after 32-, 16-, mixed and short rows. Spans of up to 12 B entries give some short
+    // beats that take exactly four compares, and the model keeps every beat within four. Rows of
+    // 16 and 32 beats take spans of at most eight, which always fit four compares.
+    // Two options leave the condition and are run by hand, not by the sign-off: +wide_beats spreads
+    // the beats of short rows over up to 40 B entries that lie 1 to 3 apart, and +mixed_rows draws
+    // every row's length on its own, so the lanes get unequal work. Either runs this stream alone.
+    // +tiles= replaces every stream with one given as runs of rows, +least=N keeps only rows whose
+    // beats all take N compares or more, and +span_rows builds them as this stream's rows are.
+    wide = $test$plusargs("wide_beats");
+    mixed = $test$plusargs("mixed_rows");
+    span = wide ? 40 : FULL_RATE_SPAN + 4;
+    compare_limit = wide ? 64 : BEAT_COMPARES;
+    kinds = '{"1-beat", "32-beat", "32-beat", "16-beat", "32-beat", "1- to 4-beat", "1- to 32-beat", "32-beat"};
+
+    // Wide beats leave too few free coordinates for long rows in a fiber of 256 entries
+    if (wide) foreach (kinds[n]) kinds[n] = "1- to 4-beat";
+    if (!$test$plusargs("tiles=")) begin
+      foreach (kinds[n]) begin
+        tile_plan plan;
+        plan = new_plan(40'h00_0100_0000 + 40'(n * 'h2_0000), 4'hF, 1'(n % 2));
+        if (wide) spread_b(plan, 256, stim.range(0, 64), 1, 3);
+        else spread_b(plan, 256, stim.range(0, 64), 2, 6);
+        case (kinds[n])
+          "1-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 1, span, compare_limit, mixed);
+          "16-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 16, 16, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+          "32-beat": workload_rows(plan, WORKLOAD_TILE_BEATS, 32, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+          "1- to 4-beat": workload_short_rows(plan, WORKLOAD_TILE_BEATS, span, compare_limit, mixed);
+          default: workload_rows(plan, WORKLOAD_TILE_BEATS, 1, 32, wide ? span : FULL_RATE_SPAN, compare_limit, mixed);
+        endcase
+        plans.push_back(plan);
+      end
+      queue_tiles(plans);
+      wait_idle();
+      report_beat_compares("workload", plans, compare_limit);
+      stream_windows("mixed lengths", plans, kinds, fewest_beats, fewest_rows, short_windows, windows);
+    end
+
+    // Streams of word rows, each from a core reset
+    if ($value$plusargs("tiles=%s", hand_tiles)) begin
+      streams.push_back(hand_tiles);
+      names.push_back("hand");
+    end else if (!wide && !mixed) begin
+      // Streams that meet staging queues at the levels that cost the most. A 32-beat row that
+      // meets a full queue holds the port for up to 96 cycles, and the lanes behind it run dry.
+      streams.push_back("128x16/2000x1/64x32");
+      names.push_back("32-beat rows after one-beat rows after 16-beat rows");
+      streams.push_back("256x1,12x32,832x1,8x32,512x1,4x32,400x1");
+      names.push_back("long rows in the first tile");
+      streams.push_back("396x1,4x4,4x16,8x32,32x2,1184x1");
+      names.push_back("short and long rows early in the first tile");
+      streams.push_back({"300x1,12x16,512x1,12x16,280x1,4x32,268x1,8x32,272x1,12x16/",
+                         "300x1,12x16,512x1,12x16,280x1,4x32,268x1,8x32,272x1,12x16"});
+      names.push_back("long rows in a later tile");
+      streams.push_back("20x8,40x8,40x8/512x1/40x2,64x32");
+      names.push_back("32-beat rows two tiles after 8-beat rows");
+    end
+    if (!$value$plusargs("least=%d", least)) least = 1;
+    foreach (streams[s]) begin
+      plans.delete();
+      if (s > 0 || !$test$plusargs("tiles=")) begin
+        core_reset_start();
+        core_reset_finish();
+      end
+      spec_tiles(streams[s], least, BEAT_COMPARES, plans);
+      queue_tiles(plans);
+      wait_idle();
+      report_beat_compares(names[s], plans);
+      stream_windows(names[s], plans, spec_kinds(streams[s]), fewest_beats, fewest_rows, short_windows, windows);
     end
     $display("workload: %0d of %0d windows below four gathered rows a cycle", short_windows, windows);
 
@@ -2203,5 +2400,27 @@ module ssu_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
+
+`ifdef THROUGHPUT_TRACE
+  // Queue trace for scripts/throughput_losses.py. It looks inside the design, so it is built only
+  // by hand and never in sign-off, whose netlist runs have no such names.
+  integer trace_file = 0;
+
+  initial if ($test$plusargs("trace")) trace_file = $fopen("trace.txt", "w");
+
+  always @(posedge clk) begin
+    if (trace_file != 0 && rst_n) begin
+      $fwrite(trace_file, "%0d %0d %0d", cycle, fib_valid & fib_ready, fib_kind);
+      for (int l = 0; l < LANES; l++) begin
+        $fwrite(trace_file, " %0d", 6'(dut.u_stage.write_pointer[l] - dut.u_stage.commit_pointer[l]));
+      end
+      $fwrite(trace_file, " %0d %0d %0d %0d", dut.u_lane0.u_in.count, dut.u_lane1.u_in.count, dut.u_lane2.u_in.count,
+              dut.u_lane3.u_in.count);
+      $fwrite(trace_file, " %0d %0d %0d %0d", dut.u_lane0.u_compact.count, dut.u_lane1.u_compact.count,
+              dut.u_lane2.u_compact.count, dut.u_lane3.u_compact.count);
+      $fwrite(trace_file, " %b\n", te_valid & te_ready);
+    end
+  end
+`endif
 
 endmodule

@@ -47,8 +47,8 @@ run's floorplan checks passed. Bench figures are the same at both levels.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| throughput, beats per 1000 cycles | at least 1000, under the conditions below | 908 in the worst window, in a tile of 32-beat rows after one of one-beat rows; 991 in the first tile, 1000 in the other six (bench, workload run) | missed: a 32-beat row that meets a full staging queue runs the port at its lane's quarter rate |
-| throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3864 in the worst window, in the same tile; 4000 in the first tile and 3927 to 3954 in the other six, and 3922 in the same tile and 3982 to 4000 in the others from 150 cycles after a tile's first A beat (bench, workload run) | missed: the same tile, tile changes, and lanes that idle when a match FIFO runs dry |
+| throughput, beats per 1000 cycles | at least 1000, under the conditions below | 898 in the worst window (894 to 899 with seeds 1 to 16), in a first tile whose 32-beat rows meet full staging queues; no window under the conditions holds fewer than 877 (bench, workload run; interface specification, Throughput) | missed: a 32-beat row that meets a full staging queue holds the port for up to 96 cycles |
+| throughput, gathered rows per 1000 cycles | at least 4000, under the conditions below | 3839 in the worst window (3836 to 3850 with seeds 1 to 16), where 32-beat rows open a tile after short rows; no window under the conditions holds fewer than 3739 (bench, workload run; interface specification, Throughput) | missed: the lanes behind a refused row run dry, and every lane restarts after a tile change |
 | latency, port to port, idle unit | at most 12 cycles | 29 over the 71 rows timed in an idle unit; 12 for the 26 rows whose first match lies in their first compare, 11 + k for a first match in compare k (bench, latency run) | missed for every row whose first match lies after its first compare |
 | setup and hold, both modes, SS and FF, lane | closed | setup +18.2 ps, hold +5.4 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
 | setup and hold, both modes, SS and FF, top | closed | setup +7.0 ps, hold +3.1 ps (sign-off, extracted) | met; macro paths are estimates (see below) |
@@ -66,21 +66,25 @@ run's floorplan checks passed. Bench figures are the same at both levels.
 | DRC, LVS, routing, antenna, grid | clean | both levels: DRC 0 markers, LVS, routing and grid pass; ASAP7 has no antenna rules | met |
 
 The throughput figures are the fewest beats and gathered rows in any window of 1000 cycles between
-a tile's first and last A beats (the first tile's from its first gathered row), over the eight
-tiles of the workload run: rows of 1 beat, then of 32, 32, 16, 32, 1 to 4, 1 to 32 and 32 beats.
-The windows leave out the 33 cycles of each tile change, in which 47 to 84 rows fall short of four
-a cycle (seeds 1 to 16), and the first tile's start, in which the port takes about 160 beats in
-about 260 cycles and no row is gathered. The run keeps to the conditions of the interface specification (Throughput): all four lanes in the
-mask, `te_ready` held high, every A beat eight real entries of which four match, at most four
-compares a beat (at `WINDOW` 4, a beat within eight B entries of the row's previous position),
-rows in groups of four of one length and at most 32 beats long, and tiles gathered long enough to
-hide the next fill. With seeds 1 to 16, run by hand on the bench of commit 0b3ad7d, the worst
-windows held 908 to 912 beats and 3860 to 3876 rows. The interface specification gives the
-figures of each tile. Outside the conditions the rate falls further: rows whose lengths differ
-within a group of four gave 725 to 821 beats and 3030 to 3305 rows in their tile's worst window
-(`+mixed_rows`), and short rows with beats spread over 4 to 40 B entries of a fiber whose
-coordinates lie 1 to 3 apart gave 610 to 633 beats and 2548 to 2578 rows (`+wide_beats`), both
-with seeds 1 to 3 by hand, not in sign-off.
+a tile's first and last A beats (the first tile's from its first gathered row) over the six
+streams of the workload run: eight tiles of rows of 1, 32, 32, 16, 32, 1 to 4, 1 to 32 and 32
+beats, and five streams in which 32-beat rows meet full and part-full staging queues, at the
+start of a first tile, inside a tile and after short rows at a tile change. The windows leave out
+the 33 cycles of each tile change and the first tile's start, in which the port takes about 160
+beats in about 260 cycles and no row is gathered. The streams keep to the conditions of the
+interface specification (Throughput): all four lanes in the mask, `te_ready` held high and a beat
+offered every cycle, every A beat eight real entries of which four match, at most four compares a
+beat, rows in groups of four of one length and at most 32 beats long, and at least 512 A beats in
+every tile but the last, which hides the next fill. The interface specification bounds what a
+window can lose from the queue depth, the rates and the latency, with one measured figure (a lane
+idles with beats held for at most 27 cycles in a window): at most 123 beats and 261 rows, so no
+window holds fewer than 877 beats or 3739 rows. The worst windows measured come within 17 beats
+and 97 rows of these bounds, and `make throughput-search` found no stream within the conditions
+below 894 beats or 3834 rows in 2,240 tries. Outside the conditions the rate falls further: rows
+whose lengths differ within a group of four gave 725 to 821 beats and 3030 to 3305 rows in their
+tile's worst window (`+mixed_rows`), and short rows with beats spread over 4 to 40 B entries of a
+fiber whose coordinates lie 1 to 3 apart gave 610 to 633 beats and 2548 to 2578 rows
+(`+wide_beats`), both with seeds 1 to 3 by hand, not in sign-off.
 
 Sign-off times the SRAM macros on the kit's Liberty files, which are characterized at 0.7 V and
 25 C only. In both levels' constraints the macros take a derate of 1.10 late and 0.90 early in
@@ -105,15 +109,16 @@ bad input), `make signoff` in groups, and coverage in CI.
 
 Open:
 
-- Beats and gathered rows per 1000 cycles: 908 against 1000 and 3864 against 4000 in the worst
-  window, listed in `signoff/pending`. The port and the gathers run at exactly the same rate, so
-  the staging queues stay full after the first tile's fill and a cycle that a lane loses is not
-  made up (`doc/plan.rst`, Throughput). A 32-beat row then meets a full queue, and each tile
-  change stops the lanes' intersectors for the 32 B-store writes. Not mended. Keeping room for a
-  32-beat row would need the port to hold back beats while a lane's queue is deep, which is RTL
-  in the staging path and a new layout of the top, and the tile-change and idle-cycle losses
-  would still miss both goals. The figures are the worst measured over the workload's streams,
-  not bounds over every stream that meets the conditions.
+- Beats and gathered rows per 1000 cycles: 898 against 1000 and 3839 against 4000 in the worst
+  window, listed in `signoff/pending`; under the conditions no window holds fewer than 877 beats
+  or 3739 rows. The port and the gathers run at exactly the same rate, so the staging queues keep
+  the first fill's backlog and a cycle that the port or a lane loses is not made up
+  (`doc/plan.rst`, Throughput). A 32-beat row that meets a full queue holds the port for up to 96
+  cycles and the lanes behind it run dry, and each tile change stops the lanes' intersectors for
+  the 32 B-store writes. Not mended: while the port and the gathers run at the same rate no change
+  of the staging path makes up a lost cycle, and the tile changes alone miss the rows goal. The rows' bound rests on a measured figure, the 27 cycles in a window
+  in which a lane idled with beats held (restart after a tile change, refill of its match FIFO and
+  late matches), which the queue argument does not derive.
 - Latency over every row of an idle unit: 29 cycles against 12, listed in `signoff/pending`. A
   row whose first match lies in compare k takes 11 + k cycles, and the window of four entries
   sets k. Not mended.
@@ -148,6 +153,8 @@ Yosys with `read_slang`, Verilator, KLayout and the ASAP7 kit of ORFS. `build/` 
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, mutants and coverage at both levels, the lane through placement, early sign-off of both levels, the floorplan, withdrawn-macro and other own checks with their bad inputs |
 | `make bench` | lock, design and the twelve bench runs of the top |
+| `make throughput-search` | the bench on 800 random streams within the throughput condition and on changed copies of the worst, by hand (about 4 minutes) |
+| `make throughput-losses` | the loss of each lane in the workload run's worst windows with seeds 1 to 16, from queue traces of a bench built by hand with `THROUGHPUT_TRACE` |
 | `make kit` | the release kit under `build/kit/asap7`, without `fakeram_256x128` |
 | `make place-lane`, `make place-top` | synthesis and our own stages through placement, one database a stage |
 | `make cts-lane`, `make route-lane`, `make final-lane` | the lane's clock tree, routing and GDS stages |
