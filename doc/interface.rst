@@ -419,12 +419,13 @@ of n beats that meets a full queue is in after at most 4n cycles, and the port l
 them, 96 for a 32-beat row. While the port waits, the other three lanes gather without receiving,
 and each of their queues falls by a beat every four cycles. Outside refusals the port and the
 lanes move beats at the same rate, so a queue rises again only by the cycles in which its own lane
-idles, a quarter of a beat for each. A refused 32-beat row leaves every lane too low at the start
-of its next row for a row of up to 32 beats to fill its queue (a 32-beat row adds 24 beats to its
-queue on the way in), and each idle cycle after that buys at most one more refused cycle. The
-idle cycles of a lane that has run dry only bring its queue back to empty, not towards full. So a
-window holds one refused row of at most 96 cycles, plus one refused cycle for each cycle in which
-the refused lane idles with beats held.
+idles, a quarter of a beat for each. A 32-beat row adds 24 beats to its queue on the way in, so it
+is refused only when its queue holds more than 8 beats as the row starts, and refusals lower the
+queues until no row of up to 32 beats fills one. Counted from full queues, that takes 96 refused
+cycles, as many as one 32-beat row that meets a full queue, and every idle cycle of a lane with
+beats held buys at most one more. The idle cycles of a lane that has run dry only bring its queue
+back to empty, not towards full. So the refused cycles of a window add up to at most 96, plus one
+for each cycle in which the refused lane idles with beats held.
 
 Lanes behind a refused row. In a group of four 32-beat rows, the row of lane l starts 32 times l
 cycles after the row of lane 0, and later still by the time the port waits on lane 0's row. That

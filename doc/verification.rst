@@ -415,7 +415,7 @@ Commands
 
 These commands run the bench alone (as ``make bench`` does), and the bench, the mutants check
 with both draws and the coverage check at each level. The times are wall-clock times of their
-last runs, on the bench of commit 0b3ad7d, while other work of the project ran beside them.
+last runs, on the bench of commit 912fd9e, while other work of the project ran beside them.
 
 .. code-block:: sh
 
@@ -431,15 +431,15 @@ last runs, on the bench of commit 0b3ad7d, while other work of the project ran b
    * - command
      - time
    * - top bench
-     - 32 s
+     - 41 s
    * - lane bench, mutants and coverage, default draw
-     - 1 min 54 s
+     - 2 min 6 s
    * - top bench, mutants and coverage, default draw
-     - 3 min 52 s
+     - 4 min 19 s
    * - lane bench and mutants, ``--seed 2``
-     - 3 min 5 s
+     - 3 min 59 s
    * - top bench and mutants, ``--seed 2``
-     - 6 min 22 s
+     - 8 min 11 s
 
 Gaps
 ----
