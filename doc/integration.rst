@@ -70,7 +70,7 @@ in a session of its own, read the parasitics before the SDC, or give each corner
 as the flow's ``flow/scripts/port_reference.tcl`` does.
 
 The figures below were read from the views that ``make signoff`` wrote in record r29, and found
-up to date in record r30, with ``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. In that run the
+up to date in records r30 and r31, with ``make view-summary``, which runs ``scripts/view_summary.py`` on ``build/views/``. In that run the
 lane passed sign-off, and the top's sign-off passed every check but its throughput and latency
 goals. The lane's timing models equal those that the top's build read. The clock-to-output times are those of each model's smallest load (1.44 fF).
 
@@ -236,7 +236,7 @@ the top's grid into ``signoff/ssu_top.bumps.toml``, and a chip with another patt
 with its own pitch. The drop in the chip's grid above M9 is outside the 2%. The lane's sources are
 its M6 supply pins, where the top's M7 straps meet them.
 
-Power is taken at the activity of the testbench's sustained workload (eight tiles of rows of 1 to
+Power is taken at the activity of the testbench's sustained workload (six streams of rows of 1 to
 32 beats, close to one beat and four gathered rows a cycle), which sign-off reads at the typical
 corner. For IR analysis each macro is taken as accessed in
 each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and 4 mW per
@@ -245,12 +245,12 @@ each cycle, at 3 mW per ``fakeram_256x64`` or ``fakeregfile_128x64`` and 4 mW pe
 ===========================  ==========================  ===========================================
 figure                       value                       run
 ===========================  ==========================  ===========================================
-power of one lane            39.7 mW                     lane sign-off, record r30
-power of the block           210.9 mW (four lanes in     top sign-off, record r30
+power of one lane            40.0 mW                     lane sign-off, record r31
+power of the block           211.7 mW (four lanes in     top sign-off, record r31
                              it)
-IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r30
-IR drop, top                 1.031% VDD, 0.946% VSS      top sign-off, record r30
-IR drop, both levels         1.361% VDD, 1.216% VSS      ``make check-ir-sum``, record r30
+IR drop, lane                0.330% VDD, 0.270% VSS      lane sign-off, record r31
+IR drop, top                 1.006% VDD, 0.944% VSS      top sign-off, record r31
+IR drop, both levels         1.336% VDD, 1.214% VSS      ``make check-ir-sum``, record r31
 ===========================  ==========================  ===========================================
 
 These power and IR figures are estimates. The kit's SRAM Liberty files are typical only and carry

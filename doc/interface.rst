@@ -381,8 +381,9 @@ The port and the four lanes are built for the same rate. A lane gathers one row 
 four matches in each A beat it needs one beat every four cycles, and the four lanes together need
 the port's one beat a cycle. Because the rates are equal, a cycle that a lane or the port loses is
 never made up. Under the conditions below no window of 1000 cycles holds fewer than 877 beats or
-3739 gathered rows, which is 12% and 7% below the full rate. The argument for these bounds and the
-streams that test them follow the conditions.
+3739 gathered rows, which is 12% and 7% below the full rate. The argument for these bounds rests on
+the queue depth, the rates and the latency and on one measured figure, and it follows the
+conditions with the streams that test it.
 
 * All four lanes are in the mask, ``te_ready`` is held high and the sender offers a beat in every
   cycle.

@@ -78,15 +78,15 @@ IR drop
 -------
 
 Static IR drop is analysed by each level's sign-off on the macro power above and on the standard
-cells at the activity of the testbench's workload run. In record r30 the lane draws 39.7 mW and
-the whole unit 210.9 mW. These are estimates, because the macros have typical views only.
+cells at the activity of the testbench's workload run. In record r31 the lane draws 40.0 mW and
+the whole unit 211.7 mW. These are estimates, because the macros have typical views only.
 
 ==========================  ===============  ===============  =========
 level                       VDD              VSS              limit
 ==========================  ===============  ===============  =========
 ``ssu_lane``                0.330%           0.270%           0.6%
-``ssu_top``                 1.031%           0.946%           1.4%
-both levels, sum per rail   1.361%           1.216%           2%
+``ssu_top``                 1.006%           0.944%           1.4%
+both levels, sum per rail   1.336%           1.214%           2%
 ==========================  ===============  ===============  =========
 
 The dense tile sets the lane's worst points, at the clock buffers of the dense macros' own clock
@@ -128,7 +128,7 @@ Every run also checks the content of each gathered row. The memory model returns
 element as a hash of its byte address, so a half row in the wrong macro or from the wrong buffer
 fails the scoreboard.
 
-In the top's sign-off of record r30 the ``latency`` run gave these results::
+In the top's sign-off of record r31 the ``latency`` run gave these results::
 
     latency: tile 0 row 1 on lane 1, 2 entries, first event in compare 1: 12 cycles, model 12
     latency: tile 0 row 4 on lane 0, 2 entries, first event in compare 2: 13 cycles, model 13
@@ -152,6 +152,6 @@ The withdrawn-macro check (``make check-256x128``) fails when a netlist, DEF, LE
 files names ``fakeram_256x128``, or when a database holds it as a master or an instance, and
 ``make check-256x128-bad`` shows it failing on a netlist that holds the macro. The top's whole
 sign-off checks its own netlists too, and ``make signoff`` runs the script over the whole build
-once every level is final. In record r30 it passed on the 33 netlists, DEFs and databases of both
+once every level is final. In record r31 it passed on the 33 netlists, DEFs and databases of both
 levels, the final ones among them, and ``make view-summary`` found no ``fakeram_256x128`` in
 either level's hand-off netlists, LEF or Liberty models.

@@ -87,6 +87,8 @@ r29     ssu_top     ECO final \*25     +7.0        0            +3.1 FF   0     
 r29     ssu_top     sign-off \*25      +7.0        0            +3.1 FF   0            0           497.2 x 249.5             25,666 / 33,079
 r30     ssu_lane    sign-off \*26      +18.2       0            +5.4 FF   0            0           85.6 x 162.3              20,301 / 22,173
 r30     ssu_top     sign-off \*26      +7.0        0            +3.1 FF   0            0           497.2 x 249.5             25,666 / 33,079
+r31     ssu_lane    sign-off \*27      +18.2       0            +5.4 FF   0            0           85.6 x 162.3              20,301 / 22,173
+r31     ssu_top     sign-off \*27      +7.0        0            +3.1 FF   0            0           497.2 x 249.5             25,666 / 33,079
 ======  ==========  =================  ==========  ===========  ========  ===========  ==========  ========================  ======================
 
 Records r05, r09 and r12 are bench runs, with no layout. Record r13 holds the top's routed run and
@@ -108,7 +110,9 @@ r27 an uninterrupted clean run whose top missed one clock slew at the typical co
 the top's clock drivers sized at the typical corner in the ECO, in a run restarted after the top's
 first route, record r29 the testbench's throughput and latency figures judged as the targets
 state and the macro paths at the kit's slow-to-typical ratio, record r30 the workload over every
-condition that the documents state, signed off again on the build of record r29.
+condition that the documents state, signed off again on the build of record r29, and record r31
+the workload's streams that meet the staging queues at their costliest levels, with the bounds of
+the throughput figures, signed off again on the same build.
 
 \* router markers when the detailed router was stopped, not a DRC deck's count.
 \*\* the sign-off deck's V1.M2.EN.2 markers on the final database built from the ECO (record r14).
@@ -182,3 +186,7 @@ throughput and latency goals (record r29).
 \*26 ``make signoff`` at commit a4d9da5 on a copy of the build of record r29, whose layout stages
 and views were found up to date; the sign-off rows are the two levels' sign-off runs, the top's
 ``SIGNOFF OPEN`` on its throughput and latency goals (record r30).
+
+\*27 ``make signoff`` at commit 3f371e7 on a copy of the build of record r30, whose layout stages
+and views were found up to date; the sign-off rows are the two levels' sign-off runs, the top's
+``SIGNOFF OPEN`` on its throughput and latency goals (record r31).

@@ -13,7 +13,7 @@ The lane partition after routing (85.6 x 162.3 um): the four dense-tile macros i
 along the north edge, the B store on the west edge, the logic below and all signal pins on the
 south edge.
 
-The design is not signed off. The latest `make signoff` (record r30, commit a4d9da5) gave
+The design is not signed off. The latest `make signoff` (record r31, commit 3f371e7) gave
 `SIGNOFF PASS` at `ssu_lane` and `SIGNOFF OPEN` at `ssu_top`, whose three goals (beats and
 gathered rows per 1000 cycles, and latency) are missed and listed in `signoff/pending`, and our
 own macro-path check at the kit's slow-to-typical ratio failed on the staging register files.
@@ -32,15 +32,15 @@ The hand-off views and the routed databases are those that record r29 built: `ma
 NUM_CORES=8 SIGNOFF_JOBS=12` on a clean clone of commit 2e1257d (updated during the lane's build
 to commit 80002f3), not stopped, in 4 hours 27 minutes. Their RTL, flow and layout scripts are
 those of release 1.0 with the three flow commits after it (f34eaab, a8906fc and cff46af). Record
-r30 ran `make signoff` again on a copy of that build at commit a4d9da5, which changes only the
-testbench, the documents and `runs/signoff.csv`. Every layout stage and the views were found up
-to date by the content of their inputs, both levels were signed off again, and 21 of the 22 steps
-passed or are open. The failed step is `macro-ss-func`, listed under `macro_ss` in
-`signoff/pending`.
+r31 ran `make signoff` again on a copy of that build at commit 3f371e7, which changes only the
+testbench, the documents, `runs/signoff.csv` and hand-run scripts since then. Every layout stage
+and the views were found up to date by the content of their inputs, both levels were signed off
+again, and 21 of the 22 steps passed or are open. The failed step is `macro-ss-func`, listed under
+`macro_ss` in `signoff/pending`.
 
 ## Targets and results
 
-Every figure below comes from record r30: the lane's and the top's whole sign-off runs, flat
+Every figure below comes from record r31: the lane's and the top's whole sign-off runs, flat
 timing, the IR sum and the macro-path check on those runs, and our own checks on the final
 databases of record r29. The utilization and channel rows are the frozen floorplan's, which the
 run's floorplan checks passed. Bench figures are the same at both levels.
@@ -59,7 +59,7 @@ run's floorplan checks passed. Bench figures are the same at both levels.
 | SLVT share of cells | at most 32% | 10.9% (lane 14.9%, top 0.0%) | met |
 | starting utilization | 53% lane, 50% top | 53.0% lane, 50.0% top (floorplan) | met |
 | plain channels between partitions | at most 12 um | 9.8 um | met |
-| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.031% VDD, 0.946% VSS (lanes' power counted); sum 1.361% VDD, 1.216% VSS (`make check-ir-sum`) | met |
+| static IR drop per rail | 2% for both levels (0.6% lane, 1.4% top) | lane 0.330% VDD, 0.270% VSS; top 1.006% VDD, 0.944% VSS (lanes' power counted); sum 1.336% VDD, 1.214% VSS (`make check-ir-sum`) | met |
 | cells as placed, whole unit | about 108,000 | 111,488 (4 x 20,547 + 29,300, +3.2%, placement stages) | met |
 | no 256x128 macro | none in any netlist or database | none in 33 netlists, DEFs and databases (`make check-256x128`) | met |
 | coverage (sign-off bar) | 90% of lines and branches | lane 100% / 99.3%, top 99.8% / 99.3% | met, in CI |
@@ -105,7 +105,9 @@ levels from synthesis to a routed GDS with their ECOs, sign-off of the lane, fla
 IR sum, the hand-off views (`make views`), the integration notes (`doc/integration.rst`), our own
 checks (four-state reset, scan shift, SLVT share, cells, floorplan and frozen outline, withdrawn
 macro, flat timing, the IR drop sum and the macro paths at the kit's ratio, each seen to fail on a
-bad input), `make signoff` in groups, and coverage in CI.
+bad input), `make signoff` in groups, coverage in CI, and the bounds of the throughput figures
+under the stated conditions (interface specification, Throughput) with the hand-run stream search
+and loss breakdown behind them.
 
 Open:
 
